@@ -90,6 +90,7 @@ usb_clk reset level                      usb_clk, core     prim_sync            
 MDIO input                               pin, core         prim_sync, four bits         pin      1
 reset button                             pin, core         prim_sync                    pin      1
 PLL lock                                 PLL, core         prim_reset_sync              reset    1
+PLL lock status (CLOCK_STATUS[0])        PLL, core         prim_sync in rdma_core       pin      1
 domain reset requests                    core, others      prim_reset_sync of each      reset    17
                                                            port's and channel's clk125
                                                            units and SDRAM controller,
@@ -98,6 +99,10 @@ domain reset requests                    core, others      prim_reset_sync of ea
 bridge reset indication                  clk125, core      prim_reset_sync              reset    2
 SDRAM cold-start flag                    core, clk125      none, see below              reset    2
 =======================================  ================  ===========================  =======  =====
+
+The PLL lock enters the core twice. The reset control takes it through its reset synchronizer,
+and ``rdma_core`` takes it as a status bit through a ``prim_sync`` of its own, which
+CLOCK_STATUS[0] reads. The status bit has no clock at its source, so it is bounded as a pin.
 
 ``prim_pulse_sync`` is not used in rdma_top. Its toggle would count as a level crossing.
 
@@ -127,9 +132,11 @@ reset    two periods of the receiving clock                A reset level lasts a
                                                            of the receiving clock, and it is seen
                                                            after at most two of routing and three of
                                                            synchronizer.
-pin      one period of the receiving clock                 The input has no clock, and MDIO read
-                                                           data has 180 ns of margin (Interface
-                                                           description, MDIO management master).
+pin      one period of the receiving clock                 The input has no clock. MDIO read data
+                                                           has 180 ns of margin (Interface
+                                                           description, MDIO management master),
+                                                           and the lock status is only read by the
+                                                           PC.
 =======  ================================================  ==========================================
 
 For example, the Gray pointers between rxc[n] and core_clk must arrive within 8 ns, and the core
@@ -197,6 +204,11 @@ other side's reset, and until the flush handshake has completed. A transfer offe
 cycle after a reset ends is therefore held, not lost, and goes through once the handshake is
 done.
 
+The host port adds a rule at the command level. After a core or usb_clk reset it executes no
+command until it receives a sync (Interface description, Host port byte protocol), so commands
+that the PC had queued in the USB chip before the reset are answered with status 0x03 rather than
+run on the freshly reset device.
+
 FIFO flush
 ~~~~~~~~~~
 
@@ -236,8 +248,10 @@ core       Every core register returns to its reset value, so every QP is disabl
            still arrives is dropped by the crossbar. The RX FIFOs flush
            (``mac_rx`` drops the frame in progress), a TX frame in progress underruns, the
            host port drops its partial command and reply and waits for 0x7E, the trace unit is
-           disarmed with no stored entry, and the cycle counter restarts at zero. An MDIO frame
-           in progress is cut, and the bridges load the reset values of the bridge settings.
+           disarmed with no stored entry, and the cycle counter restarts at zero. The host port
+           is then not synchronized and answers every command but a sync with status 0x03. An
+           MDIO frame in progress is cut, and the bridges load the reset values of the bridge
+           settings.
 clk125     The bridges lose their requests and completions, the SDRAM controllers close every
            bank and run the refreshes and mode load of their initialization again without the
            power-up wait, and the bridges take the last applied settings again. The PHYs are
@@ -245,15 +259,18 @@ clk125     The bridges lose their requests and completions, the SDRAM controller
            crossbar fails every outstanding tag, so the affected QPs replay from their
            next-to-transmit PSN. The frame on the wire is cut and the peer drops it. A memory
            load whose writes were in the request FIFO or bridge may have lost them, and
-           RESET_EVENTS[7:0] tells the PC to repeat it.
+           RESET_EVENTS[7:0] tells the PC to repeat it. A memory read whose host read has
+           reached the reset channel is failed by the crossbar's sweep and gets status 0x04.
 rxc[n]     RX FIFO n flushes and the parser drops the frame in progress. The in-band link status
            returns to down until the PHY next reports it, so the engine goes through link loss
            and return and replays every QP from its acked PSN plus one. Other ports are not
            affected.
 usb_clk    The USB FIFO interface and the usb_clk sides of the two byte FIFOs reset. The
-           reset, synchronized to core_clk as a level, makes the host port drop any partial command, cancel trace readout
-           and loads, and discard the reply in flight. It then discards every byte until the next
-           0x7E. A register bus transaction that has already started completes.
+           reset, synchronized to core_clk as a level, makes the host port drop any partial
+           command, cancel trace readout and loads, and discard the reply in flight. A register
+           bus transaction that has already started completes, and so does a memory read whose
+           host read has been issued, its data discarded. The host port then discards every byte
+           until the next 0x7E and is not synchronized, as after a core reset.
            RESET_EVENTS[15:8] counts these resets.
 =========  ========================================================================================
 

@@ -1,13 +1,16 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, and the ECN change and the standard requester
-mode once more each before their own, each time from the requirements and the plan alone. Each
-finding below was shown with a failing case, and the plan was fixed as stated. The tests named are
-top-level tests unless another target is named. Every test named outside the ECN and standard
-mode reviews passes in the short run of the testbench. The tests of those two reviews were written
-together with their RTL, and their results are given in the verification plan rather than claimed
-here.
+The plan was reviewed twice before design work, and the ECN change, the standard requester mode
+and the lab bring-up package once more each before their own, each time from the requirements and
+the plan alone. Each finding below was shown with a failing case, unless it is listed as not
+taken, and the plan was fixed as stated. The tests named are top-level tests unless another
+target is named, and lab/tests names the package's own tests. Every test named outside the ECN,
+standard mode and lab bring-up package reviews passes in the short run of the testbench. The
+tests of the ECN and standard mode reviews were written together with their RTL, and their
+results are given in the verification plan rather than claimed here. The tests of the lab
+bring-up package review are listed with the package in the verification plan, and this page
+claims no result for them.
 
 Architecture review
 -------------------
@@ -345,3 +348,87 @@ ports, inside the 1.68 Gb/s of SDRAM headroom.
 The review also noted a fault that the change does not cause and that it did not count. A host
 read that fails on every attempt replays from t without end and raises no error event, in both
 modes. It stays in the known issues.
+
+Lab bring-up package review
+---------------------------
+
+The lab bring-up package, the build identity and the trace file were reviewed before their design
+work, from the requirements and the whole plan, for faults in ordinary operation, at limits,
+errors, resets and mode changes, and against the budgets. The review showed four faults, which
+keep the numbers that it gave them, and one finding that did not hold and was not taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 8 30 20
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1. The package loads host memory and checks the load by reading it back, but the host
+       port had register, write, load and trace commands and no memory read. A host read needs a
+       tag, all 256 tags belonged to the four engines, and the crossbar routes each completion to
+       the engine that its tag names, so a borrowed tag would write into a live slot or be
+       dropped.
+     - high
+     - A memory read command of up to 512 bytes, one at a time, with tag 0x100, which no engine
+       owns. The tag widens to 9 bits, the engines' tags are unchanged, and the crossbar routes
+       completions with tag[8] set to the host port and sweeps tag 0x100 like an engine tag.
+     - test_memory_read_after_load, test_memory_read_reordered_completions,
+       test_memory_read_limits, test_memory_read_meets_clk125_reset,
+       test_memory_read_outside_memory, test_lab_memory_load_compare
+   * - B2. The package pipelines a load and then the setup of QP 5 (disable, initial PSN, region,
+       key, window, mode, enable). A core reset comes while the last writes wait in the USB chip's
+       buffer. The host port takes them after the reset, since it accepts the next frame start,
+       and enables QP 5 on a freshly reset engine with its reset-value PSN, while the package
+       reports the setup as failed. A usb_clk reset does the same.
+     - high
+     - After a core or usb_clk reset the host port executes nothing and answers every command
+       with status 0x03 (not synchronized) until a sync command. The package then sends sync and
+       repeats the interrupted operation from its start.
+     - test_sync_after_power_on, test_command_first_cycle_after_core_reset,
+       test_command_first_cycle_after_usb_reset, test_lab_core_reset_during_setup,
+       test_lab_usb_reset_during_setup, lab/tests: test_device.py (retry after not synchronized
+       and time-out)
+   * - B3. One READ on engine 0 QP 2 is traced on the board and in an ASIC simulation of the core
+       with another host model. The completions come back with other latency, so the first
+       slot-ready event is spaced differently from the trigger, and a compare that stops at the
+       first difference stops there. With four ports running the merged order of the engines
+       differs almost at once, and a monitor on the trace unit's inputs would also record the
+       events that the capture lost.
+     - high
+     - The compare works per (engine, QP) stream on event order and fields and lists every
+       spacing difference with its size. Exact equality in cycles and merged order is required
+       only between two records of one run. The monitor records the entries that the trace unit
+       stores.
+     - lab/tests: test_compare_swapped_event, test_compare_changed_field,
+       test_compare_one_cycle_shift, test_lab_trace_readout_equals_monitor
+   * - B4. A readout was allowed during a capture if the write index showed no overwrite. With
+       256-byte READs on four ports about 16,800 entries are written during a readout of 2.9 ms,
+       and an index that counts modulo 4,096 moves by only about 380, so overwritten entries pass
+       as valid. A readout of all 4,096 entries after a short capture also returns entries that
+       this capture never wrote.
+     - medium
+     - The readout stops the capture first and reads only the stored entries, oldest first. The
+       trace unit already refuses entry reads while a capture runs and counts its stored entries,
+       so the RTL does not change.
+     - test_lab_trace_readout_equals_monitor, lab/tests: test_device.py (readout)
+
+Not taken
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 8 30 20
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A 72-bit entry cannot hold a 48-bit cycle and a 24-bit PSN, so the file would lack a
+       field.
+     - none
+     - The file carries the entry's own fields, whose info field holds the PSN's low 14 bits
+       (Interface description, Trace entries). No field is missing from the readout or from the
+       monitor's file, and the entry stays at 72 bits.
+     - lab/tests: test_tracefile.py (round trip), test_lab_trace_readout_equals_monitor

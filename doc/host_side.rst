@@ -16,7 +16,8 @@ of ``rdma_pkg``.
 ============  ======  ============================================================================
 Request       Bits    Meaning
 ============  ======  ============================================================================
-tag           8       {engine[1:0], index[5:0]}, unique among the engine's outstanding reads
+tag           9       {0, engine[1:0], index[5:0]} for an engine, unique among the engine's
+                      outstanding reads, and 0x100 for the host port's memory read
 gen           1       generation bit of the target channel, copied from ``host_gen``
 write         1       0 read, 1 write (memory loads from the host port only)
 addr          32      host byte address
@@ -27,7 +28,7 @@ wdata, wbe    72      write data and byte enables, one beat, lane i is ``addr[2:
 ============  ======  ============================================================================
 Completion    Bits    Meaning
 ============  ======  ============================================================================
-tag, gen      9       as in the request
+tag, gen      10      as in the request
 offset        6       beat index counted from beat ``addr >> 3`` of the request
 last          1       set on the final beat of the request
 status        2       CPL_OK, CPL_FAILED (made by the crossbar), CPL_ERROR (bridge)
@@ -44,23 +45,32 @@ status CPL_ERROR, ``last`` set and no byte enables.
 Crossbar
 --------
 
-``host_xbar`` has five request inputs (four engines and the host port's write port) and two
-channel outputs. Address bit 9 picks the channel, and each channel grants its requesters round
-robin, one request per cycle. A requester therefore waits at most four grants of other
-requesters on its channel. The order of two requests that reach one channel in the same cycle is
-whatever the round robin gives, and no unit relies on it. Each requester ends in a two-entry skid
-buffer, so its ready is a register and never depends on another requester. The ready is low in
-the first cycle after a core reset and rises in the second.
+``host_xbar`` has five request inputs (four engines and the host port, whose one source carries both
+its load beats and its memory reads) and two channel outputs. Address bit 9 picks the channel, and
+each channel grants its requesters round robin, one request per cycle. A requester therefore waits
+at most four grants of other requesters on its channel. The order of two requests that reach one
+channel in the same cycle is whatever the round robin gives, and no unit relies on it. Each
+requester ends in a two-entry skid buffer, so its ready is a register and never depends on another
+requester. The ready is low in the first cycle after a core reset and rises in the second.
 
-Completions come from the two completion FIFO heads. The crossbar sends each beat to the engine
-named by ``tag[7:6]``, on that channel's intake, one beat per channel per cycle. An engine accepts
-a beat on each intake in every cycle outside reset, so one engine never holds up the others.
+Completions come from the two completion FIFO heads. The crossbar sends each beat whose
+``tag[8]`` is 0 to the engine named by ``tag[7:6]``, on that channel's intake, and each beat whose
+``tag[8]`` is 1 to the host port, one beat per channel per cycle. An engine accepts a beat on each
+intake, and the host port a beat on its one input, in every cycle outside reset, so no receiver
+holds up the others.
+
+The host port's memory read uses tag 0x100, which no engine owns. The engines keep their 64 tags
+each as ``{0, engine, index}``, so ``tag[8]`` alone tells the crossbar where a completion goes.
+The host port has one memory read outstanding at a time, on one channel because it never crosses
+a 512-byte boundary, and its beats therefore never come from both channels in one cycle. It writes
+each beat at its offset into a buffer of its own and replies once the last beat has arrived
+(Interface description, Host port byte protocol).
 
 Generation bits and failed completions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Tags outlive a reset of one side of the interface, so the crossbar keeps, per channel, a mask of
-the outstanding read tags (4 engines x 64) and a generation bit.
+the outstanding read tags (4 engines x 64, and tag 0x100 of the host port) and a generation bit.
 
 * The generation bits are cleared only by power-on reset. Each toggles at every core reset
   release and at every reset of its channel's bridge.
@@ -68,7 +78,8 @@ the outstanding read tags (4 engines x 64) and a generation bit.
   in XBAR_GEN_DROPPED.
 * When a bridge reset is reported (a pulse synchronized from clk125), the crossbar sends one
   CPL_FAILED completion with ``last`` set for every outstanding tag of that channel, one per
-  cycle, and then toggles the generation bit. Each counts in XBAR_FAILED.
+  cycle, and then toggles the generation bit. Each counts in XBAR_FAILED. Tag 0x100 is swept
+  like an engine tag, and the host port answers its memory read with status 0x04.
 
 A core reset clears the masks, and the bridges discard their requests and completions before the
 core leaves reset (see Clocks and resets). The toggled generation bit then rejects anything from

@@ -17,6 +17,8 @@ Clocks and resets         clocks, crossings, resets, clock monitor
 Verification plan         the test or run for each rule
 Interface description     registers, host port protocol, trace entries,
                           contention outcomes, pins
+Trace file                trace file format, readout, simulation monitor,
+                          compare
 Unit interfaces           unit boundaries and shared formats
 Pin and bank plan         pins, banks and I/O standards
 I/O timing                timing budgets of the external interfaces

@@ -30,11 +30,19 @@ Global window (0x0000_0000)
 Offset   Name                Access  Fields
 =======  ==================  ======  ==============================================================
 0x000    ID                  RO      0x5244_4D41
-0x004    VERSION             RO      [15:0] register map version, 0x0004
+0x004    VERSION             RO      [15:0] register map version, 0x0005
 0x008    SCRATCH             RW      [31:0]
 0x00C    CYCLE_LO            RO      core cycles since core reset release, bits [31:0]; a read
                                      latches bits [47:32] into CYCLE_HI
 0x010    CYCLE_HI            RO      [15:0] latched bits [47:32]
+0x014    CLOCK_STATUS        RO      [0] PLL locked, [7:4] receive clock present of ports 3 to 0
+0x040    BUILD_ID0           RO      [31:0] commit hash, first word
+0x044    BUILD_ID1           RO      [31:0] commit hash, second word
+0x048    BUILD_ID2           RO      [31:0] commit hash, third word
+0x04C    BUILD_ID3           RO      [31:0] commit hash, fourth word
+0x050    BUILD_ID4           RO      [31:0] commit hash, last word
+0x054    BUILD_FLAGS         RO      [0] identity present, [1] the tree had uncommitted changes
+0x058    BUILD_TIME          RO      [31:0] commit time in seconds since 1970-01-01 UTC
 0x100    BRIDGE_A_SPLIT      RW      [1:0] completion split size: 0 = 64, 1 = 128, 2 = 256 bytes
                                      (reset 2)
 0x104    BRIDGE_A_LATENCY    RW      [15:0] release latency in clk125 cycles (reset 0)
@@ -45,8 +53,10 @@ Offset   Name                Access  Fields
 0x118    BRIDGE_B_ORDER      RW
 0x11C    BRIDGE_B_SEED       RW
 0x120    BRIDGE_APPLY        WO      any write sends both channels' settings to the bridges
-0x200    XBAR_OUTSTANDING    RO      [8:0] outstanding read tags channel A, [24:16] channel B
-0x204    XBAR_FAILED         RO/C    tags completed as failed after a bridge reset
+0x200    XBAR_OUTSTANDING    RO      [8:0] outstanding read tags channel A, [24:16] channel B,
+                                     the host port's tag included
+0x204    XBAR_FAILED         RO/C    tags completed as failed after a bridge reset, the host
+                                     port's tag included
 0x208    XBAR_GEN_DROPPED    RO/C    completions dropped for a stale generation bit
 0x20C    RESET_EVENTS        RO      [7:0] clk125 resets seen, [15:8] usb_clk resets seen, each
                                      saturating at 255 and cleared only by a core reset
@@ -64,6 +74,20 @@ Offset   Name                Access  Fields
                                      low on the last read, [31:16] data of the last read. Bits 1
                                      and 31:16 keep their values through write frames.
 =======  ==================  ======  ==============================================================
+
+BUILD_ID0 to BUILD_ID4 hold the 160-bit SHA-1 of the commit that the image was built from, most
+significant word first, so BUILD_ID0 reads as the first eight hex digits of the hash. BUILD_TIME
+is the commit's own time. The seven registers are read from a ROM of one block RAM. The FPGA
+flow places and routes the image with a fixed placeholder in that ROM and writes the commit's
+identity into it after routing (ecpbram), before the bitstream is packed, so the netlist and the
+placement never depend on the commit. In the ASIC build, and in any simulation that gives the ROM
+no content file, all seven read as zero. A simulation of the synthesized netlist reads the
+placeholder words, which mean nothing.
+
+CLOCK_STATUS[0] is the lock output of the PLL, synchronized to core_clk. On the prototype a loss
+of lock resets the core (Clocks and resets, Reset plan), so every read that completes finds the
+bit set. In the ASIC build the clock generator drives it. Bit 4 + n is the clock monitor's
+receive clock present of port n, which LINK_STATUS[1] of that port also shows.
 
 MDIO management master
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -258,31 +282,82 @@ The PC and the host port exchange frames over the USB FIFO. A frame begins with 
 so 0x7E appears only at a frame start. Multi-byte fields are big endian. Every command carries a
 tag byte chosen by the PC, and the reply repeats it.
 
-==========  ========  =====================================  ===============================
-Opcode      Command   Fields after opcode and tag            Reply fields after tag
-==========  ========  =====================================  ===============================
-0x01        read      address[4]                             status[1], data[4]
-0x02        write     address[4], data[4]                    status[1]
-0x03        load      address[4], count[2], data[count]      status[1]
-0x04        trace     first[2], count[2]                     status[1], count x 9 bytes
-==========  ========  =====================================  ===============================
+==========  ===========  =====================================  ===============================
+Opcode      Command      Fields after opcode and tag            Reply fields after tag
+==========  ===========  =====================================  ===============================
+0x01        read         address[4]                             status[1], data[4]
+0x02        write        address[4], data[4]                    status[1]
+0x03        load         address[4], count[2], data[count]      status[1]
+0x04        trace        first[2], count[2]                     status[1], count x 9 bytes
+0x05        sync         none                                   status[1]
+0x06        memory read  address[4], count[2]                   status[1], data[count]
+==========  ===========  =====================================  ===============================
 
-A reply frame is 0x7E, the tag, then its fields, escaped the same way. Status 0x00 is success,
-0x01 a register bus error, 0x02 a malformed command. A load writes ``count`` bytes (8 to 1,024, a
-multiple of 8) at an 8-byte-aligned host address as one 8-byte host write per beat, and replies
-once every beat has entered a bridge's request FIFO. A beat that waits in the crossbar for room in
-a full request FIFO holds the reply back. A trace command asks for ``count`` entries from ``first``, with
-count at least 1 and first + count at most 4,096. A trace reply carries entries as 9 bytes each,
-bit 71 first. An unknown opcode, or a load or trace command outside these limits, gets status
-0x02, and the bytes after it are discarded up to the next 0x7E.
+A reply frame is 0x7E, the tag, then its fields, escaped the same way. The fields after the
+status byte are sent in full only with status 0x00:
+
+======  ====================  ==================================================================
+Status  Meaning               Reply after the status byte
+======  ====================  ==================================================================
+0x00    success               the command's reply fields
+0x01    register bus error    data[4], all zero, for a read. Nothing for a write, and no
+                              entries for a trace command
+0x02    malformed command     nothing
+0x03    not synchronized      nothing
+0x04    memory read failed    nothing
+======  ====================  ==================================================================
+
+A load writes ``count`` bytes (8 to 1,024, a multiple of 8) at an 8-byte-aligned host address as
+one 8-byte host write per beat, and replies once every beat has entered a bridge's request FIFO.
+A beat that waits in the crossbar for room in a full request FIFO holds the reply back. A trace
+command asks for ``count`` entries from ``first``, with count at least 1 and first + count at
+most 4,096. A trace reply carries entries as 9 bytes each, bit 71 first. An unknown opcode, or a
+load, trace or memory read command outside its limits, gets status 0x02, and the bytes after it
+are discarded up to the next 0x7E.
 
 The host port runs one command at a time. It takes no byte of the next command until it has
 issued the last byte of the current reply, which for a trace command is the last byte of its last
 entry.
 
-After a core reset or a usb_clk reset the host port discards every byte until the next 0x7E, and
-it never sends a reply for a command received before the reset. A reply that was partly sent
+Synchronization
+~~~~~~~~~~~~~~~
+
+A core reset or a usb_clk reset, alone or together, leaves the host port not synchronized.
+Power-on is a core reset, so the port also starts that way. While it is not synchronized, the
+port answers every frame whose opcode is not 0x05, unknown opcodes included, with status 0x03 as
+soon as the opcode and the tag have arrived. It executes nothing for that frame (no register
+access, load beat, trace read or host read) and discards the rest of it up to the next 0x7E. A
+sync command is answered with status 0x00 and makes the port synchronized. A sync while the port
+is already synchronized gets the same answer and changes nothing.
+
+This keeps commands that the PC queued before a reset from running on the freshly reset device.
+They come back with status 0x03, and the PC sends a sync and repeats them. The PC also sends a
+sync when a reply does not come, since the reset may have cut the command or its reply.
+
+After a core reset or a usb_clk reset the host port also discards every byte until the next 0x7E,
+and it never sends a reply for a command received before the reset. A reply that was partly sent
 when the reset came stays cut short.
+
+Memory read
+~~~~~~~~~~~
+
+A memory read returns ``count`` bytes of host memory from ``address``. The address must be
+8-byte aligned, the count a multiple of 8 from 8 to 512, and the bytes must not cross a 512-byte
+boundary ((address mod 512) + count at most 512), so that one host read on one channel (address
+bit 9) serves the command. Outside these limits the reply is status 0x02 and nothing is issued.
+
+The host port issues one host read (``host_req_t`` with write 0, len = count, addr = address and
+tag 0x100) through the crossbar's host-port source, which also carries the load beats (Host side,
+Crossbar). It writes each completion beat at its offset into a 512-byte buffer, so the order in
+which the beats arrive does not matter. Once the beat with ``last`` set has arrived, it replies
+with status 0x00 and the bytes in address order if every beat had status CPL_OK, and with status
+0x04 and no data otherwise. A read at or above 0x0800_0000, beyond the 128 MB of the two
+channels, gets a CPL_ERROR beat from its bridge, and a read on a channel whose bridge is reset
+gets a CPL_FAILED beat from the crossbar (Where requests meet), so both end in status 0x04.
+
+For example, a memory read of 64 bytes at 0x0000_1040 is sent as the frame
+``7E 06 tag 00 00 10 40 00 40``. It goes to channel A, and its reply is ``7E tag 00`` followed by
+the 64 bytes from 0x0000_1040 on, escaped where needed.
 
 Trace entries
 -------------
@@ -331,7 +406,8 @@ EV_CNP_SENT        15      a CNP descriptor accepted: bits [10:0] the QP's pacin
                            [13:11] zero
 =================  ======  =====================================================================
 
-A PSN in ``info`` is its low 14 bits, except in EV_MARKED. Code 0 is never used.
+A PSN in ``info`` is its low 14 bits, except in EV_MARKED. Code 0 is never used. The trace file
+writes each entry as one line of text with these fields (Trace file, Format).
 
 EV_MARKED is raised in the cycle in which the engine commits the marked packet's event, together
 with that event's other trace events, and so is presented after them. EV_CNP_SENT is raised in the
@@ -538,11 +614,29 @@ host port, the host side and the resets.
      - The command is dropped without a reply and a new frame starts. Load beats that the
        crossbar has already taken are written. A start code after a complete command waits until
        that command's reply has been issued.
-   * - A reset during a host port command
-     - The command gets no reply. After a usb_clk reset alone, a register access already on the
-       bus completes, the load beat being offered to the crossbar is still taken, and every beat
-       the crossbar has taken is written unless clk125 is reset too. A core reset also drops the
-       load beats that have not reached the SDRAM. The PC learns the outcome by reading back.
+   * - A core or usb_clk reset during a host port command
+     - The command gets no reply, and the port is not synchronized afterwards. After a usb_clk
+       reset alone, a register access already on the bus completes, the load beat being offered
+       to the crossbar is still taken, and every beat the crossbar has taken is written unless
+       clk125 is reset too. A memory read whose host read has been offered to the crossbar is
+       also completed. The port takes its completions and discards them, and takes no byte until
+       the last one has arrived. A core reset also drops the load beats that have not reached the
+       SDRAM. The PC learns the outcome by reading back.
+   * - A sync and a core or usb_clk reset
+     - A sync that the reset cuts gets no reply. A sync already answered is undone, because the
+       reset leaves the port not synchronized whenever it comes. The PC sends another sync after
+       its reply time-out or after the status 0x03 of its next command.
+   * - A command in the first cycle after a core or usb_clk reset ends
+     - The port takes no byte before the flush handshake of its byte FIFO has completed, and then
+       discards bytes up to a 0x7E. A command whose start code is the first byte that it takes is
+       answered with status 0x03 and not executed, unless it is a sync, which is answered with
+       status 0x00 and makes the port synchronized. The first command that runs is the one after
+       the sync.
+   * - A command in the first cycle after a clk125 or rxc[n] reset ends
+     - Neither reset reaches the host port, which stays synchronized and runs the command. A load
+       beat or memory read for a channel just reset waits in the crossbar until the channel's
+       sweep has ended and its request FIFO has completed the flush handshake, and is then served
+       normally.
    * - A memory load and an engine READ of one host address
      - A bridge reads and writes its SDRAM in the order in which requests enter its request
        FIFO, and a read returns the bytes as they were when the bridge read them, however long
@@ -552,13 +646,21 @@ host port, the host side and the resets.
        the request FIFO, also when that FIFO is full and the beat has to wait. Every READ that the
        requester sends after the reply has arrived therefore returns the loaded bytes. A READ
        sent before the reply can return old or new bytes.
+   * - A memory read and an engine READ of one host address
+     - Both return the bytes in host memory. Only a load writes host memory, and a load never runs
+       together with a memory read, so the order of the two reads is free and does not change
+       their data.
+   * - A memory read after a load of the same address
+     - The memory read returns the loaded bytes. It runs only after the load's reply, which is
+       sent once the last beat has entered the bridge's request FIFO, and a bridge serves its
+       request FIFO in order.
    * - A BRIDGE_APPLY write during traffic
      - Each bridge loads the settings a few clk125 cycles after the write, and from then on the
        latency applies to the next release check, the split size to the next completion beat and
        the order and seed to the next pick. A read whose completions are being sent at that
        moment can leave in pieces of both sizes.
-   * - Two engines' requests in one cycle
-     - Each channel grants round robin over the four engines and the load port. The order is
+   * - Two requests on one channel in one cycle
+     - Each channel grants round robin over the four engines and the host port. The order is
        free, and a requester waits at most four grants of others.
    * - Both channels writing one slot
      - Both beats are written, because the two halves of a slot are in different bank pairs. If
@@ -571,12 +673,26 @@ host port, the host side and the resets.
        channel) are refused and dropped. They belong to reads that the reset discards. Each one
        is counted in COMPLETION_REFUSED. Outside a flush the FIFO never refuses a beat, because
        the bridge sends one only while the FIFO has eight free entries.
+   * - A memory read and a clk125 reset of its channel
+     - If the host read has left the crossbar for the channel and its last beat has not come
+       back, the sweep completes tag 0x100 as failed, counted in XBAR_FAILED, and the reply is
+       status 0x04. A host read that still waits in the crossbar is held until the sweep has ended
+       and is then served normally. The next memory read works normally.
+   * - A memory read and a core or usb_clk reset
+     - There is no reply, and the port is not synchronized afterwards. A core reset clears the
+       crossbar's masks and makes the bridges discard the read, and a completion of it that still
+       arrives carries a stale generation bit and is dropped (XBAR_GEN_DROPPED). After a usb_clk
+       reset alone the read completes and its data is discarded, as for a usb_clk reset during a
+       host port command.
    * - A core reset during an MDIO frame
      - The frame is cut. MDC returns low and MDIO is released from the reset on, and the PC
        repeats the command afterwards.
    * - A register access in the first cycle after a core reset
-     - Global and engine-wide registers answer at once. A per-QP register access waits for the
-       end of the engine's reset walk and then completes with its value, and a write takes
+     - The host port executes no command before a sync, so its earliest register access is the
+       command after the sync's reply, which can still fall inside the engine's reset walk. An
+       access that reaches the bus at any time from the first cycle on is served as follows.
+       Global and engine-wide registers answer without waiting for the walk. A per-QP register
+       access waits for the end of the walk and then completes with its value, and a write takes
        effect. Both stay within the bus limit.
 
 Pins

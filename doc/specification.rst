@@ -54,7 +54,7 @@ neither padded nor cut to match them. The block RAMs add up to 140 of 208:
 * FIFOs 14: four RX FIFOs and four TX FIFOs of one RAM each (512 x 36), and two completion FIFOs
   of three RAMs each.
 
-A completion beat needs at least 87 bits (64 data, 8 byte enables, 8 tag, 1 generation,
+A completion beat needs at least 88 bits (64 data, 8 byte enables, 9 tag, 1 generation,
 6 offset, last and 2 status bits) and a block RAM is at most 36 bits wide, so each completion
 FIFO is 108 bits wide.
 

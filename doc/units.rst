@@ -192,7 +192,8 @@ Port                              Use
 ``event_*``                       from ``roce_parser``
 ``desc_*``, ``done_*``            to and from ``roce_packetizer``
 ``rob_read_*``                    reorder-buffer read port for the packetizer
-``request_valid/ready/request``   ``host_req_t`` to the crossbar, tag[7:6] = ENGINE
+``request_valid/ready/request``   ``host_req_t`` to the crossbar, tag[8] = 0,
+                                  tag[7:6] = ENGINE
 ``host_gen[1:0]``                 current generation bit of channel A and B, from the
                                   crossbar, copied into each request by address bit 9
 ``completion_a_*``,               ``host_cpl_t`` from channel A and channel B, one
@@ -219,14 +220,15 @@ words.
 Host side
 ---------
 
-``host_xbar`` (core): four engine request ports and the host port's write port to two channels by
-address bit 9, round robin. Completions from the two completion FIFOs (108 bits wide) go to the
-engine named by tag[7:6], on that channel's intake. It keeps a mask of outstanding read tags per
-channel and a generation bit per channel that survives a core reset (reset by power-on only) and
-toggles at every core reset and every reset of that channel's bridge. It drops completions whose
-generation bit differs. On a synchronized bridge-reset indication it sends one ``CPL_FAILED``
-completion with ``last`` set for every outstanding tag of that channel, then toggles the
-generation bit.
+``host_xbar`` (core): four engine request ports and the host port's request port (load writes and
+memory reads) to two channels by address bit 9, round robin. Completions from the two completion
+FIFOs (108 bits wide) go to the engine named by tag[7:6], on that channel's intake, or to the host
+port's completion output when tag[8] is set. It keeps a mask of outstanding read tags per channel,
+the host port's tag 0x100 included, and a generation bit per channel that survives a core reset
+(reset by power-on only) and toggles at every core reset and every reset of that channel's bridge.
+It drops completions whose generation bit differs. On a synchronized bridge-reset indication it
+sends one ``CPL_FAILED`` completion with ``last`` set for every outstanding tag of that channel,
+then toggles the generation bit.
 
 ``hm_bridge`` (clk125, two): request FIFO from the crossbar (``prim_fifo_async`` with LUT RAM,
 depth 16), an 8 KB buffer of 16 entries of 512 bytes, SDRAM reads and writes through
@@ -248,20 +250,23 @@ Host port and register bus
 ``usb_fifo_if`` (usb_clk): FT232H-class synchronous FIFO mode, 60 MHz CLKOUT. It moves bytes
 between the chip and two byte FIFOs (block RAM, usb_clk to core and core to usb_clk).
 
-``host_port`` (core): the command engine. It parses the byte protocol of the interface
-description, masters the register bus, issues memory-load writes to the crossbar and returns
-replies. ``reg_bus`` decodes addresses into the unit windows below. One transaction is on the bus
-at a time. A unit's register slave has ``reg_valid`` (one cycle), ``reg_write, reg_address[15:0],
-reg_write_data[31:0]`` and answers with a one-cycle ``reg_ready`` together with ``reg_read_data``
-and ``reg_error``, in the same or a later cycle. An unmapped address gets ``reg_error``. A unit
-that answers only after the bus timeout of the interface description is sent nothing more until
-that late answer has arrived, so every ``reg_ready`` belongs to exactly one ``reg_valid``.
+``host_port`` (core): the command engine. It parses the byte protocol of the interface description,
+masters the register bus, issues memory-load writes and memory reads to the crossbar, takes the
+reads' completions into a 512-byte buffer and returns replies. It executes no command after a core
+or usb_clk reset until a sync command. ``reg_bus`` decodes addresses into the unit windows below.
+One transaction is on the bus at a time. A unit's register slave has ``reg_valid`` (one cycle),
+``reg_write, reg_address[15:0], reg_write_data[31:0]`` and answers with a one-cycle ``reg_ready``
+together with ``reg_read_data`` and ``reg_error``, in the same or a later cycle. An unmapped address
+gets ``reg_error``. A unit that answers only after the bus timeout of the interface description is
+sent nothing more until that late answer has arrived, so every ``reg_ready`` belongs to exactly one
+``reg_valid``.
 
 ==========================  ===========================================
 Window (byte address)        Unit
 ==========================  ===========================================
-0x0000_0000 - 0x0000_0FFF   global: identity, cycle counter, bridge
-                            configuration, crossbar status, MDIO master
+0x0000_0000 - 0x0000_0FFF   global: identity, clock status, build identity,
+                            cycle counter, bridge configuration, crossbar
+                            status, MDIO master
 0x0001_0000 + 0x1000 n      port n parser (0x000 - 0x7FF) and packetizer
                             (0x800 - 0xFFF)
 0x0010_0000 + 0x1_0000 n    engine n

@@ -202,14 +202,15 @@ unit-engine: test_reset_mid_traffic and test_reset_first_cycle. A stopped and re
 is test_rx_clock_stop_start, and drifting clocks (+-100 ppm on every rxc) run in every test. The
 button resetting every domain and the clock monitor are unit-top: ``tb_clock_monitor``.
 
-The host port cannot put a register access on the bus in the first cycle after a core reset,
-because it is reset too and waits for a start code. ``test_register_access_first_cycle_after_core_reset``
-therefore has the testbench hooks drive the bus in that cycle, once per core reset, and checks
-from the reset signal that the cycle before it was still in reset. QP_CTRL of one QP of each
-engine reads its reset value 0x2000 after the engine's reset walk, 263 cycles after the access,
-TIMEOUT_US and ID answer within four cycles, and a QP_RKEY write takes effect. With the bus limit
-put back to 256 cycles in a scratch copy of ``reg_bus``, the first access completes with an error
-status after 257 cycles and the test fails, and so does ``test_late_answers``.
+The host port cannot put a register access on the bus in the first cycle after a core reset, because
+it is reset too, waits for a start code and then runs nothing before a sync command.
+``test_register_access_first_cycle_after_core_reset`` therefore has the testbench hooks drive the
+bus in that cycle, once per core reset, and checks from the reset signal that the cycle before it
+was still in reset. QP_CTRL of one QP of each engine reads its reset value 0x2000 after the engine's
+reset walk, 263 cycles after the access, TIMEOUT_US and ID answer within four cycles, and a QP_RKEY
+write takes effect. With the bus limit put back to 256 cycles in a scratch copy of ``reg_bus``, the
+first access completes with an error status after 257 cycles and the test fails, and so does
+``test_late_answers``.
 
 At the top level, ``test_reset_button_hold`` presses the button for 25 ns and requires every
 domain reset to last at least 64 core cycles with the power-on reset and the PHY resets left
@@ -300,6 +301,55 @@ event offered in the first cycle after the 16-cycle clearing pass to be taken in
 engine takes events only after its 256-cycle reset walk, as the specification states (the event
 was taken in cycle 262 after the release and a count read answered in cycle 269). The other tests
 of this section had not been run on the RTL at that point.
+
+Host port commands and the lab package
+--------------------------------------
+
+The sync and memory read commands, the build identity and the clock status are checked at the
+raw protocol level by the top-level module ``test_host_commands``. The top-level module
+``test_lab`` drives the simulated top level through the lab package exactly as the lab would,
+with only the transport swapped for the simulation transport, and checks every operation by
+reading the device back. The package's own tests in ``lab/tests`` run under pytest in CI, and
+one of them compares the package's register table with the register tables of the interface
+description. The device calls of the FT232H transport need a board and are not run.
+
+======================================================  =========================================
+Rule                                                    Test
+======================================================  =========================================
+not synchronized from power-on, commands answered       test_sync_after_power_on
+0x03 and not executed, sync, sync when synchronized
+a command and a sync in the first cycle after a core    test_command_first_cycle_after_core_reset,
+reset and after a usb_clk reset                         test_command_first_cycle_after_usb_reset
+memory read of loaded bytes                             test_memory_read_after_load
+memory read of 64-byte completions in LFSR order        test_memory_read_reordered_completions
+memory read limits, status 0x02                         test_memory_read_limits
+memory read and a clk125 reset of its channel, then     test_memory_read_meets_clk125_reset
+a memory read that works
+memory read outside host memory, status 0x04            test_memory_read_outside_memory
+BUILD registers without ROM content                     test_build_identity_reads_zero
+CLOCK_STATUS                                            test_clock_status
+identify, clocks, PHY links and delay mode              test_lab_identify, test_lab_clocks,
+                                                        test_lab_phy_links
+QP setup in both modes                                  test_lab_qp_setup_both_modes
+memory load and read-back compare                       test_lab_memory_load_compare
+READs of the reference requester served                 test_lab_reads_served
+counters and QP state                                   test_lab_counters_and_state
+trace readout equal to the monitor's file               test_lab_trace_readout_equals_monitor
+core and usb_clk reset during a pipelined QP setup      test_lab_core_reset_during_setup,
+                                                        test_lab_usb_reset_during_setup
+bad input refused, the device left as it was            test_lab_bad_input
+memory load rate over the host port                     test_lab_load_rate
+connection parameters file                              test_lab_connection_file
+frame codec, escapes, reply parsing                     lab/tests: test_protocol.py
+register table against the interface description,       lab/tests: test_registers.py
+and a planted mismatch refused
+device operations, argument checks, retry after not     lab/tests: test_device.py
+synchronized and time-out, trace readout
+trace file round trip, malformed files, compare         lab/tests: test_tracefile.py
+a swapped event, a changed field and a one-cycle        lab/tests: test_compare_swapped_event,
+shift, each with its reported lines                     test_compare_changed_field,
+                                                        test_compare_one_cycle_shift
+======================================================  =========================================
 
 Flow checks
 -----------
