@@ -453,10 +453,11 @@ module hm_bridge
     end
   end
 
-  // An entry's data_ready flag is set in the cycle after its last word, from registered copies
-  // of receive_done and the entry. The word compare and the flag logic in one cycle made the
-  // worst clk125 path on seed 12 of the first release 1.2 pre-run. The flag now rises a cycle
-  // after the last word is in the buffer, which adds one clk125 cycle to a read's latency.
+  // An entry's data_ready flag is set in the cycle after its last word, from a registered copy
+  // of receive_done and the entry held in the buffer write address. The word compare and the
+  // flag logic in one cycle made the worst clk125 path on seed 12 of the first release 1.2
+  // pre-run. The flag now rises a cycle after the last word is in the buffer, which adds one
+  // clk125 cycle to a read's latency.
   logic       received;
   logic [3:0] received_entry;
 
@@ -464,7 +465,7 @@ module hm_bridge
     if (rst) received <= 1'b0;
     else     received <= receive_done;
 
-  always_ff @(posedge clk) received_entry <= receive_entry;
+  assign received_entry = buffer_write_address[9:6];
 
   always_ff @(posedge clk) begin
     if (rdata_valid && !receive_word[0]) receive_low <= rdata;
