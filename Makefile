@@ -4,6 +4,9 @@ SHELL := /bin/bash
 BUILD := build
 export TMPDIR ?= /tmp
 
+# The lab package is imported by the testbench, the reference model and their tests.
+export PYTHONPATH := $(CURDIR)/lab$(if $(PYTHONPATH),:$(PYTHONPATH))
+
 RTL_AREAS := rtl/pkg rtl/prim fpga rtl/mac rtl/engine rtl/host rtl/hostport rtl/trace rtl/top
 RTL_FILES = $(foreach area,$(RTL_AREAS),$(if $(wildcard $(area)/files.f),$(shell grep -v '^\s*\#' $(area)/files.f)))
 
@@ -13,7 +16,7 @@ include $(sort $(wildcard mk/*.mk))
 # run side by side. Synthesis and the top-level testbench take longest, so the chains after --nice
 # yield the cores to them.
 .PHONY: ci
-CI_STEPS := synth,pack tb-short,refused-beat-planted --nice unit mutants lint,refmodel-test,docs-check,pincheck,timing-judge-test
+CI_STEPS := synth,pack tb-short,refused-beat-planted --nice unit mutants lint,refmodel-test,lab-test,docs-check,pincheck,timing-judge-test
 
 # unit tests of every area
 .PHONY: unit

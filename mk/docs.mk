@@ -1,5 +1,6 @@
 # reStructuredText check of the documents, which must also refuse a known broken document
-DOCS := doc/*.rst runs/*.rst tests/*/README.rst tests/unit/*/README.rst refmodel/README.rst
+DOCS := doc/*.rst runs/*.rst tests/*/README.rst tests/unit/*/README.rst refmodel/README.rst \
+        lab/README.rst
 
 .PHONY: docs-check
 docs-check:

@@ -5,5 +5,6 @@ REFMODEL_BUILD := $(BUILD)/refmodel
 .PHONY: refmodel-test
 refmodel-test:
 	mkdir -p $(REFMODEL_BUILD)
-	PYTHONPATH=$(CURDIR) PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider \
-		--junitxml=$(REFMODEL_BUILD)/results.xml tests/refmodel
+	PYTHONPATH=$(CURDIR):$(CURDIR)/lab PYTHONDONTWRITEBYTECODE=1 \
+		python3 -m pytest -q -p no:cacheprovider --junitxml=$(REFMODEL_BUILD)/results.xml \
+		tests/refmodel

@@ -1,10 +1,10 @@
 # Top-level testbench: rdma_top in Verilator under cocotb
 TB_BUILD    := $(BUILD)/tb
 TB_MODELS   := tests/tb/tb_rgmii_phy.sv tests/tb/tb_sdram.sv tests/tb/tb_usb_fifo.sv tests/tb/tb_assertions.sv tests/tb/tb_top.sv \
-               tests/tb/tb_public.vlt
+               sim/trace_file_monitor.sv tests/tb/tb_public.vlt
 TB_SOURCES   = $(wildcard sim/ecp5/*.sv) $(filter-out $(RTL_FILES),fpga/ecp5_pll.sv) \
                $(RTL_FILES) $(EXTRA_SOURCES) $(TB_MODELS)
-TB_PYTHON   := $(CURDIR)/tests/tb:$(CURDIR)
+TB_PYTHON   := $(CURDIR)/tests/tb:$(CURDIR):$(CURDIR)/lab
 
 # Board round trip of the SDRAM read data: output delay 3.0 ns and 1.0 ns of trace, the middle of
 # the I/O timing budget (3.0 to 5.0 ns), an assumed figure.
@@ -46,6 +46,8 @@ $(TB_BUILD)/trace/obj/Vtop: $(TB_BUILD)/trace/Vtop.stamp
 tb-trace-build: $(TB_BUILD)/trace/obj/Vtop
 
 # $(1) build flavour, $(2) run name, $(3) test modules, $(4) extra environment, $(5) plusargs
+# Every run has the trace file monitor on, so each capture also leaves trace-<n>.trace in the run
+# directory.
 define tb_run
 	rm -rf $(TB_BUILD)/$(2) && mkdir -p $(TB_BUILD)/$(2)
 	cd $(TB_BUILD)/$(2) && env PYTHONPATH=$(TB_PYTHON) TB_MEM_DIR=$(abspath $(TB_BUILD)/$(2)) \
@@ -53,7 +55,7 @@ define tb_run
 		COCOTB_RESULTS_FILE=results.xml COCOTB_TRUST_INERTIAL_WRITES=1 \
 		LIBPYTHON_LOC=$$(cocotb-config --libpython) PYGPI_PYTHON_BIN=$$(command -v python3) $(4) \
 		timeout $(TB_TIMEOUT) $(abspath $(TB_BUILD)/$(1)/obj/Vtop) +tb_mem_dir=. \
-		+sdram_round_trip_ps=$(TB_SDRAM_ROUND_TRIP_PS) $(5) > sim.log 2>&1; \
+		+sdram_round_trip_ps=$(TB_SDRAM_ROUND_TRIP_PS) +trace_monitor=trace $(5) > sim.log 2>&1; \
 		echo $$? > exit_status
 endef
 

@@ -34,7 +34,9 @@ mutants:
 # four-state run in Icarus, outside continuous integration
 FOURSTATE_BUILD         := $(VERIF_BUILD)/fourstate
 FOURSTATE_PLANTED_BUILD := $(VERIF_BUILD)/fourstate-planted
-FOURSTATE_SOURCES        = $(filter-out %.vlt,$(TB_SOURCES)) tests/fourstate/tb_fourstate.sv
+# Icarus has no bind, so this run goes without the trace file monitor.
+FOURSTATE_SOURCES        = $(filter-out %.vlt sim/trace_file_monitor.sv,$(TB_SOURCES)) \
+                           tests/fourstate/tb_fourstate.sv
 
 # Icarus can report an internal error and still exit with status 0.
 # $(1) run folder, $(2) sources, $(3) plusargs

@@ -1,163 +1,60 @@
-"""Host port byte protocol: command and reply frames, and the command side of the port."""
+"""Device side of the host port byte protocol, with a register file and a byte memory behind it."""
 
 import struct
 
-START = 0x7E
-ESCAPE = 0x7D
+from esino_lab.protocol import (LOAD_MAX_BYTES, MEMORY_READ_MAX_BYTES, OP_LOAD, OP_MEMORY_READ,
+                                OP_READ, OP_SYNC, OP_TRACE, OP_WRITE, STATUS_BUS_ERROR,
+                                STATUS_MALFORMED, STATUS_NOT_SYNCHRONIZED, STATUS_OK,
+                                STATUS_READ_FAILED, TRACE_ENTRIES, TRACE_ENTRY_BYTES, Unescaper)
 
-OP_READ = 0x01
-OP_WRITE = 0x02
-OP_LOAD = 0x03
-OP_TRACE = 0x04
-
-STATUS_OK = 0x00
-STATUS_BUS_ERROR = 0x01
-STATUS_MALFORMED = 0x02
-
-TRACE_ENTRY_BYTES = 9
+# frame bytes up to and including the fixed fields, opcode and tag included
+FIXED_BYTES = {OP_READ: 6, OP_WRITE: 10, OP_LOAD: 8, OP_TRACE: 6, OP_SYNC: 2, OP_MEMORY_READ: 8}
 
 
-def escape(data):
-    out = bytearray()
-    for byte in data:
-        if byte in (START, ESCAPE):
-            out += bytes([ESCAPE, byte ^ 0x20])
-        else:
-            out.append(byte)
-    return bytes(out)
+class RegisterFile:
+    """A plain register bus: known addresses read back what was written, others fail."""
 
+    def __init__(self, values=None):
+        self.values = dict(values or {})
+        self.entries = []
 
-def encode_command(opcode, tag, address=0, data=0, first=0, count=0):
-    """A command frame. data is an int for a write and bytes for a load."""
-    if opcode == OP_READ:
-        fields = struct.pack(">I", address)
-    elif opcode == OP_WRITE:
-        fields = struct.pack(">II", address, data)
-    elif opcode == OP_LOAD:
-        fields = struct.pack(">IH", address, len(data)) + bytes(data)
-    elif opcode == OP_TRACE:
-        fields = struct.pack(">HH", first, count)
-    else:
-        fields = b""
-    return bytes([START]) + escape(bytes([opcode, tag]) + fields)
+    def read(self, address):
+        if address in self.values:
+            return STATUS_OK, self.values[address]
+        return STATUS_BUS_ERROR, 0
 
+    def write(self, address, value):
+        self.values[address] = value
+        return STATUS_OK
 
-def encode_reply(tag, status, payload=b""):
-    return bytes([START]) + escape(bytes([tag, status]) + payload)
-
-
-def reply_length(opcode, count=0):
-    """Bytes after the tag in a successful reply to opcode."""
-    return {OP_READ: 5, OP_WRITE: 1, OP_LOAD: 1, OP_TRACE: 1 + TRACE_ENTRY_BYTES * count}[opcode]
-
-
-class Unescaper:
-    """Byte stream to frames: hunts for the start code, then removes escapes.
-
-    After reset() every byte is discarded until the next start code.
-    """
-
-    def __init__(self):
-        self.reset()
-
-    def reset(self):
-        self.frame = None
-        self.escaped = False
-        self.discarded = 0
-
-    def feed(self, byte):
-        """Returns 'start' on a start code, the unescaped byte inside a frame, or None."""
-        if byte == START:
-            self.frame = bytearray()
-            self.escaped = False
-            return "start"
-        if self.frame is None:
-            self.discarded += 1
-            return None
-        if byte == ESCAPE:
-            self.escaped = True
-            return None
-        if self.escaped:
-            self.escaped = False
-            byte ^= 0x20
-        self.frame.append(byte)
-        return byte
+    def trace(self, first, count):
+        return STATUS_OK, self.entries[first:first + count]
 
 
 class HostPortTarget:
-    """Command side of the host port with a register file and a byte memory behind it."""
+    """Command side of the host port.
 
-    def __init__(self, memory_bytes=1 << 16, registers=None):
+    The bus is any object with read(address) -> (status, value), write(address, value) ->
+    status and trace(first, count) -> (status, entries), a RegisterFile unless one is given.
+    Like the port after power-on, the target starts not synchronized.
+    """
+
+    def __init__(self, memory_bytes=1 << 16, registers=None, bus=None, synchronized=False):
         self.unescaper = Unescaper()
-        self.registers = dict(registers or {})
+        self.bus = bus if bus is not None else RegisterFile(registers)
         self.memory = bytearray(memory_bytes)
-        self.trace = []
+        self.failed_blocks = set()
         self.replies = []
+        self.synchronized = synchronized
+
+    @property
+    def registers(self):
+        return self.bus.values
 
     def reset(self):
+        """A core or usb_clk reset: bytes up to the next start code are discarded."""
         self.unescaper.reset()
-
-    def receive(self, data):
-        for byte in data:
-            if self.unescaper.feed(byte) is None:
-                continue
-            frame = self.unescaper.frame
-            if frame and self._complete(frame):
-                self._execute(bytes(frame))
-                self.unescaper.frame = None
-
-    def _complete(self, frame):
-        opcode = frame[0]
-        if opcode == OP_LOAD:
-            return len(frame) >= 8 and len(frame) == 8 + struct.unpack(">H", frame[6:8])[0]
-        needed = {OP_READ: 6, OP_WRITE: 10, OP_TRACE: 6}.get(opcode, 2)
-        return len(frame) == needed
-
-    def _reply(self, tag, status, payload=b""):
-        self.replies.append((tag, status, payload))
-
-    def _execute(self, frame):
-        opcode, tag = frame[0], frame[1]
-        if opcode == OP_READ:
-            address = struct.unpack(">I", frame[2:6])[0]
-            if address in self.registers:
-                self._reply(tag, STATUS_OK, struct.pack(">I", self.registers[address]))
-            else:
-                self._reply(tag, STATUS_BUS_ERROR, bytes(4))
-        elif opcode == OP_WRITE:
-            address, value = struct.unpack(">II", frame[2:10])
-            self.registers[address] = value
-            self._reply(tag, STATUS_OK)
-        elif opcode == OP_LOAD:
-            address, count = struct.unpack(">IH", frame[2:8])
-            if address % 8 or count % 8 or not 8 <= count <= 1024:
-                self._reply(tag, STATUS_MALFORMED)
-            else:
-                self.memory[address:address + count] = frame[8:]
-                self._reply(tag, STATUS_OK)
-        elif opcode == OP_TRACE:
-            first, count = struct.unpack(">HH", frame[2:6])
-            entries = self.trace[first:first + count]
-            payload = b"".join(entry.to_bytes(TRACE_ENTRY_BYTES, "big") for entry in entries)
-            self._reply(tag, STATUS_OK, payload)
-        else:
-            self._reply(tag, STATUS_MALFORMED)
-
-
-class ReplyParser:
-    """PC side: splits the reply byte stream into (tag, status, payload) by the commands sent."""
-
-    def __init__(self):
-        self.unescaper = Unescaper()
-        self.expected = {}
-        self.replies = []
-
-    def expect(self, tag, opcode, count=0):
-        self.expected[tag] = (opcode, count)
-
-    def reset(self):
-        self.unescaper.reset()
-        self.expected.clear()
+        self.synchronized = False
 
     def receive(self, data):
         for byte in data:
@@ -166,13 +63,64 @@ class ReplyParser:
             frame = self.unescaper.frame
             if len(frame) < 2:
                 continue
-            tag, status = frame[0], frame[1]
-            if tag not in self.expected:
-                raise ValueError(f"reply for tag 0x{tag:02x}, which has no command outstanding")
-            opcode, count = self.expected[tag]
-            length = 1 if opcode == OP_TRACE and status != STATUS_OK else reply_length(opcode,
-                                                                                        count)
-            if len(frame) == 1 + length:
-                self.replies.append((tag, status, bytes(frame[2:])))
-                del self.expected[tag]
+            if self._take(bytes(frame)):
                 self.unescaper.frame = None
+
+    def _reply(self, tag, status, payload=b""):
+        self.replies.append((tag, status, payload))
+
+    def _take(self, frame):
+        """Acts on a frame as soon as it is decided; True when the rest is to be discarded."""
+        opcode, tag = frame[0], frame[1]
+        if not self.synchronized and opcode != OP_SYNC:
+            self._reply(tag, STATUS_NOT_SYNCHRONIZED)
+            return True
+        if opcode not in FIXED_BYTES:
+            self._reply(tag, STATUS_MALFORMED)
+            return True
+        if len(frame) < FIXED_BYTES[opcode]:
+            return False
+        if opcode == OP_LOAD:
+            address, count = struct.unpack(">IH", frame[2:8])
+            if address % 8 or count % 8 or not 8 <= count <= LOAD_MAX_BYTES:
+                self._reply(tag, STATUS_MALFORMED)
+                return True
+            if len(frame) < 8 + count:
+                return False
+        self._execute(frame)
+        return True
+
+    def _execute(self, frame):
+        opcode, tag = frame[0], frame[1]
+        if opcode == OP_SYNC:
+            self.synchronized = True
+            self._reply(tag, STATUS_OK)
+        elif opcode == OP_READ:
+            address = struct.unpack(">I", frame[2:6])[0]
+            status, value = self.bus.read(address)
+            self._reply(tag, status, struct.pack(">I", value if status == STATUS_OK else 0))
+        elif opcode == OP_WRITE:
+            address, value = struct.unpack(">II", frame[2:10])
+            self._reply(tag, self.bus.write(address, value))
+        elif opcode == OP_LOAD:
+            address, count = struct.unpack(">IH", frame[2:8])
+            self.memory[address:address + count] = frame[8:8 + count]
+            self._reply(tag, STATUS_OK)
+        elif opcode == OP_TRACE:
+            first, count = struct.unpack(">HH", frame[2:6])
+            if count < 1 or first + count > TRACE_ENTRIES:
+                self._reply(tag, STATUS_MALFORMED)
+                return
+            status, entries = self.bus.trace(first, count)
+            payload = b"".join(entry.to_bytes(TRACE_ENTRY_BYTES, "big") for entry in entries)
+            self._reply(tag, status, payload if status == STATUS_OK else b"")
+        elif opcode == OP_MEMORY_READ:
+            address, count = struct.unpack(">IH", frame[2:8])
+            if (address % 8 or count % 8 or not 8 <= count <= MEMORY_READ_MAX_BYTES
+                    or address % MEMORY_READ_MAX_BYTES + count > MEMORY_READ_MAX_BYTES):
+                self._reply(tag, STATUS_MALFORMED)
+            elif (address + count > len(self.memory)
+                  or address // MEMORY_READ_MAX_BYTES in self.failed_blocks):
+                self._reply(tag, STATUS_READ_FAILED)
+            else:
+                self._reply(tag, STATUS_OK, bytes(self.memory[address:address + count]))

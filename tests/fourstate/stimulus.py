@@ -7,11 +7,11 @@ import random
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-sys.path[:0] = [ROOT, os.path.join(ROOT, "tests", "tb")]
+sys.path[:0] = [ROOT, os.path.join(ROOT, "lab"), os.path.join(ROOT, "tests", "tb")]
 
 import registers as reg  # noqa: E402
+from esino_lab import protocol as hp  # noqa: E402
 from refmodel import frames as fr  # noqa: E402
-from refmodel import hostport as hp  # noqa: E402
 from refmodel.host import channel_address, channel_of  # noqa: E402
 
 PORT_MAC = bytes([0x02, 0x00, 0x00, 0x00, 0x00, 0x00])

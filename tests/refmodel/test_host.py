@@ -2,10 +2,11 @@
 
 import pytest
 
+from esino_lab import protocol as hp
 from helpers import shared_memory
-from refmodel import hostport as hp
 from refmodel.host import (CPL_ERROR, Bridge, HostRequest, beat_enables, blocks, channel_address,
                            channel_of, lfsr_next)
+from refmodel.hostport import HostPortTarget
 
 
 @pytest.fixture
@@ -121,19 +122,21 @@ def test_host_port_frames():
     assert hp.escape(b"\x01\x7e\x7d") == b"\x01\x7d\x5e\x7d\x5d"
     assert hp.encode_command(hp.OP_READ, 0x7E, address=0x7D00_0010) == bytes(
         [0x7E, 0x01, 0x7D, 0x5E, 0x7D, 0x5D, 0x00, 0x00, 0x10])
-    target = hp.HostPortTarget(registers={0x0: 0x5244_4D41})
+    target = HostPortTarget(registers={0x0: 0x5244_4D41})
     parser = hp.ReplyParser()
-    parser.expect(0x10, hp.OP_READ)
-    parser.expect(0x11, hp.OP_READ)
-    parser.expect(0x12, hp.OP_LOAD)
-    target.receive(hp.encode_command(hp.OP_READ, 0x10, address=0x0))
-    target.receive(hp.encode_command(hp.OP_READ, 0x11, address=0x4))
-    target.receive(hp.encode_command(hp.OP_LOAD, 0x12, address=0x8, data=bytes(12)))
+    commands = [(0x0F, hp.OP_READ, {"address": 0x0}), (0x10, hp.OP_SYNC, {}),
+                (0x11, hp.OP_READ, {"address": 0x0}), (0x12, hp.OP_READ, {"address": 0x4}),
+                (0x13, hp.OP_LOAD, {"address": 0x8, "data": bytes(12)})]
+    for tag, opcode, fields in commands:
+        parser.expect(tag, opcode)
+        target.receive(hp.encode_command(opcode, tag, **fields))
     for tag, status, payload in target.replies:
         parser.receive(hp.encode_reply(tag, status, payload))
-    assert parser.replies == [(0x10, hp.STATUS_OK, b"\x52\x44\x4d\x41"),
-                              (0x11, hp.STATUS_BUS_ERROR, bytes(4)),
-                              (0x12, hp.STATUS_MALFORMED, b"")]
+    assert parser.replies == [(0x0F, hp.STATUS_NOT_SYNCHRONIZED, b""),
+                              (0x10, hp.STATUS_OK, b""),
+                              (0x11, hp.STATUS_OK, b"\x52\x44\x4d\x41"),
+                              (0x12, hp.STATUS_BUS_ERROR, bytes(4)),
+                              (0x13, hp.STATUS_MALFORMED, b"")]
 
 
 def test_reads_and_writes_in_arrival_order(memory):

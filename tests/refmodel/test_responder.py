@@ -289,13 +289,17 @@ def test_rule4_duplicate_read_by_range():
 
 
 def test_rule5_host_port_discards_until_start_code():
-    from refmodel.hostport import HostPortTarget, encode_command
-    target = HostPortTarget()
+    from esino_lab.protocol import encode_command
+    from refmodel.hostport import HostPortTarget
+    target = HostPortTarget(synchronized=True)
     write = encode_command(0x02, 0x11, address=0x0000_0008, data=0x1234_5678)
     target.receive(write[:5])
     target.reset()
     target.receive(bytes([0x02, 0x22, 0x00, 0x00, 0x00, 0x08, 0xAA, 0xBB, 0xCC, 0xDD]))
     assert target.registers.get(0x8) is None and target.replies == []
+    target.receive(encode_command(0x02, 0x30, address=0x0000_0008, data=0x0BAD_CAFE))
+    assert target.registers.get(0x8) is None
+    target.receive(encode_command(0x05, 0x31))
     target.receive(encode_command(0x02, 0x33, address=0x0000_0008, data=0x0BAD_CAFE))
     assert target.registers[0x8] == 0x0BAD_CAFE
     payload = bytes([0x7E, 0x7D, 0x5E, 0x5D] * 4)
@@ -303,7 +307,8 @@ def test_rule5_host_port_discards_until_start_code():
     assert load.count(0x7E) == 1 and load[0] == 0x7E
     target.receive(load)
     assert target.memory[0x1000:0x1000 + len(payload)] == payload
-    assert [reply[:2] for reply in target.replies] == [(0x33, 0x00), (0x44, 0x00)]
+    assert [reply[:2] for reply in target.replies] == [(0x30, 0x03), (0x31, 0x00), (0x33, 0x00),
+                                                       (0x44, 0x00)]
 
 
 def test_rule6_ninth_read_takes_oldest_as_acked():

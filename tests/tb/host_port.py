@@ -1,4 +1,4 @@
-"""PC side of the host port: register access, memory loads and trace readout over the USB FIFO."""
+"""PC side of the host port in the testbench: registers, memory, trace readout over the USB FIFO."""
 
 import struct
 from typing import Iterable, List, Sequence, Tuple
@@ -6,7 +6,7 @@ from typing import Iterable, List, Sequence, Tuple
 from cocotb.triggers import First, Timer
 
 from board import TestbenchError, UsbChip, now_ps
-from refmodel import hostport as hp
+from esino_lab import protocol as hp
 
 
 class HostPortError(TestbenchError):
@@ -31,14 +31,30 @@ class HostPort:
         self.parser.reset()
         self.consumed = len(self.usb.received)
 
-    def _feed(self) -> None:
+    def _feed(self, tolerate_strays: bool = False) -> None:
         self.usb.collect()
         fresh = bytes(self.usb.received[self.consumed:])
         self.consumed = len(self.usb.received)
-        try:
-            self.parser.receive(fresh)
-        except ValueError as failure:
-            raise HostPortError(f"host port reply: {failure}") from None
+        self.parser.receive(fresh)
+        strays, self.parser.strays = self.parser.strays, []
+        if strays and not tolerate_strays:
+            raise HostPortError(f"host port reply: reply for tag 0x{strays[0]:02x}, which has "
+                                "no command outstanding")
+
+    async def _wait(self, tags: Sequence[int], stream_bytes: int,
+                    tolerate_strays: bool = False) -> dict:
+        deadline = now_ps() + int(self.timeout_us * 1e6) + stream_bytes * 20_000
+        while True:
+            self._feed(tolerate_strays)
+            done = {tag: (status, payload) for tag, status, payload in self.parser.replies}
+            if all(tag in done for tag in tags):
+                self.parser.replies = [r for r in self.parser.replies if r[0] not in tags]
+                return done
+            if now_ps() > deadline:
+                missing = [tag for tag in tags if tag not in done]
+                raise HostPortError(f"no reply for {len(missing)} of {len(tags)} commands")
+            self.usb.arrived.clear()
+            await First(self.usb.arrived.wait(), Timer(2, unit="us"))
 
     async def transact(self, commands: Sequence[Tuple[int, dict]]) -> List[Tuple[int, bytes]]:
         """Send commands back to back and return (status, payload) for each, in order."""
@@ -46,25 +62,25 @@ class HostPort:
         stream = bytearray()
         for opcode, fields in commands:
             tag = self._next_tag()
-            self.parser.expect(tag, opcode, fields.get("count", 0) if opcode == hp.OP_TRACE else 0)
+            self.parser.expect(tag, opcode, fields.get("count", 0)
+                               if opcode in (hp.OP_TRACE, hp.OP_MEMORY_READ) else 0)
             stream += hp.encode_command(opcode, tag, **fields)
             tags.append(tag)
         await self.usb.write(bytes(stream))
-
-        deadline = now_ps() + int(self.timeout_us * 1e6) + len(stream) * 20_000
-        while True:
-            self._feed()
-            done = {tag: (status, payload) for tag, status, payload in self.parser.replies}
-            if all(tag in done for tag in tags):
-                break
-            if now_ps() > deadline:
-                missing = [tag for tag in tags if tag not in done]
-                raise HostPortError(f"no reply for {len(missing)} of {len(tags)} commands")
-            self.usb.arrived.clear()
-            await First(self.usb.arrived.wait(), Timer(2, unit="us"))
-        replies = {tag: (status, payload) for tag, status, payload in self.parser.replies}
-        self.parser.replies = [r for r in self.parser.replies if r[0] not in tags]
+        replies = await self._wait(tags, len(stream))
         return [replies[tag] for tag in tags]
+
+    async def sync(self) -> None:
+        """Sync command after a reset. Replies of commands sent before it are dropped."""
+        tag = self._next_tag()
+        self.parser.expect(tag, hp.OP_SYNC)
+        stream = hp.encode_command(hp.OP_SYNC, tag)
+        await self.usb.write(stream)
+        status, _ = (await self._wait([tag], len(stream), tolerate_strays=True))[tag]
+        if status != hp.STATUS_OK:
+            raise HostPortError(f"sync returned status {status}")
+        self.parser.reset()
+        self.parser.replies.clear()
 
     # registers
 
@@ -98,12 +114,20 @@ class HostPort:
         if address % 8 or len(data) % 8:
             raise HostPortError("loads must be 8-byte aligned and a multiple of 8 bytes")
         commands = []
-        for offset in range(0, len(data), 1024):
+        for offset in range(0, len(data), hp.LOAD_MAX_BYTES):
             commands.append((hp.OP_LOAD, {"address": address + offset,
-                                          "data": data[offset:offset + 1024]}))
+                                          "data": data[offset:offset + hp.LOAD_MAX_BYTES]}))
         for status, _ in await self.transact(commands):
             if status != hp.STATUS_OK:
                 raise HostPortError(f"load at 0x{address:08x} returned status {status}")
+
+    async def memory_read(self, address: int, count: int) -> bytes:
+        """One memory read command, which must not cross a 512-byte boundary."""
+        status, payload = (await self.transact([(hp.OP_MEMORY_READ,
+                                                 {"address": address, "count": count})]))[0]
+        if status != hp.STATUS_OK:
+            raise HostPortError(f"memory read at 0x{address:08x} returned status {status}")
+        return payload
 
     async def trace(self, first: int, count: int) -> List[int]:
         status, payload = (await self.transact([(hp.OP_TRACE, {"first": first,

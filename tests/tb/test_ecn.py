@@ -7,9 +7,9 @@ import registers as reg
 from board import now_ps
 from env import (REGION_BYTES, QpSettings, bring_up, mark_board_dirty, peer_ip, peer_mac,
                  peer_qpn, port_ip, port_mac, qpn_base)
+from esino_lab import protocol as hp
 from refmodel import ecn
 from refmodel import frames as fr
-from refmodel import hostport as hp
 from refmodel import responder as rs
 from test_trace_compare import read_capture
 

@@ -7,7 +7,7 @@ from cocotb.triggers import FallingEdge, First, RisingEdge, Timer
 import registers as reg
 from board import TestbenchError, now_ps
 from env import Env, QpSettings, bring_up, host_base, mark_board_dirty
-from refmodel import hostport as hp
+from esino_lab import protocol as hp
 
 MTU = 4096
 ALL_PORTS = (0, 1, 2, 3)

@@ -8,7 +8,7 @@ from cocotb.triggers import Timer
 import registers as reg
 from board import TestbenchError
 from env import bring_up
-from refmodel import hostport as hp
+from esino_lab import protocol as hp
 
 MTU = 4096
 

@@ -6,9 +6,9 @@ from cocotb.triggers import FallingEdge, Timer
 import registers as reg
 from board import TestbenchError, now_ps
 from env import QpSettings, bring_up, host_base, mark_board_dirty
+from esino_lab import protocol as hp
 from rates import line_rate_mbps, rate_mbps
 from refmodel import frames as fr
-from refmodel import hostport as hp
 
 MTU = 4096
 ALL_PORTS = (0, 1, 2, 3)

@@ -1,6 +1,7 @@
 """Trace entries of rdma_top against the events that the reference engine model predicts."""
 
 import dataclasses
+import glob
 from collections import Counter, defaultdict
 from typing import List, NamedTuple
 
@@ -10,8 +11,9 @@ from cocotb.triggers import Timer
 import registers as reg
 from board import TestbenchError, now_ps
 from env import QpSettings, bring_up, port_ip, port_mac, qpn_base
+from esino_lab import protocol as hp
+from esino_lab import tracefile
 from refmodel import frames as fr
-from refmodel import hostport as hp
 from refmodel.ecn import Marker
 from refmodel import responder as rs
 from refmodel.frames import psn_add
@@ -488,6 +490,103 @@ async def test_trace_compare(dut):
     # engine, code, qp and info bit-exact, cycle for order only
     problems += compare(captured, predicted)
     dut._log.info(f"{len(captured)} entries captured, {len(predicted)} predicted")
+    for problem in problems:
+        dut._log.error(problem)
+    assert not problems, f"{len(problems)} differences, the first: {problems[0]}"
+
+
+# the trace file monitor against the readout
+
+# REQ_ACCEPTED on engine 3, any QP
+FIRST_REQUEST_PORT_3 = 1 | (3 << 4) | (1 << 12) | (1 << 13)
+
+
+async def readout_to_file(env, path: str) -> int:
+    """Stop a running capture, read exactly the stored entries and write them as a trace file."""
+    status = await env.host.read(reg.TRACE_STATUS)
+    if status & 5 == 1:
+        await env.host.write(reg.TRACE_CTRL, 4)
+        status = await env.host.read(reg.TRACE_STATUS)
+    trigger, pretrigger = await env.host.read_many([reg.TRACE_TRIGGER, reg.TRACE_PRETRIGGER])
+    stored = (status >> 3) & 0x1FFF
+    entries = []
+    for first in range(0, stored, 256):
+        entries += await env.host.trace(first, min(256, stored - first))
+    tracefile.write_trace(path, identity=None, modified=False, trigger=trigger,
+                          pretrigger=pretrigger, status=status, entries=entries)
+    return status
+
+
+def zero_length_reads(env, ports, count: int) -> None:
+    """count READs of no payload, spread over every QP of the given ports."""
+    peers = [peer for (port, _), peer in sorted(env.peers.items()) if port in ports]
+    for index in range(count):
+        requester = peers[index % len(peers)].requester
+        requester.read(requester.config.va_base, 0)
+    for peer in peers:
+        env.flush(peer)
+
+
+def monitor_files(prefix: str) -> List[str]:
+    return sorted(glob.glob(f"{glob.escape(prefix)}-*.trace"))
+
+
+def check_capture(dut, prefix: str, before: List[str], readout: str) -> List[str]:
+    written = [name for name in monitor_files(prefix) if name not in before]
+    if len(written) != 1:
+        return [f"the monitor wrote {written or 'no file'} for one capture"]
+    monitor = written[0]
+    result = tracefile.compare(tracefile.read_trace(monitor), tracefile.read_trace(readout),
+                               exact=True)
+    dut._log.info(f"{monitor} against {readout}: {result.summary}")
+    return [f"{monitor} against {readout}: {line}" for line in result.differences[:20]]
+
+
+@cocotb.test()
+async def test_trace_monitor_equals_readout(dut):
+    """The trace file monitor's file of a capture equals the readout's file line for line.
+
+    The first capture keeps 100 entries before a trigger on port 3's first request, after more
+    than 4,096 entries of the other ports have gone round the ring, and is stopped after further
+    traffic. The second keeps 4,000 entries before a trigger forced by TRACE_CTRL, again after the
+    ring has wrapped, and ends done with a full ring. Each is read out as the lab package reads
+    it, stop first and only the entries stored, and compared in exact mode with the monitor's file.
+    """
+    prefix = cocotb.plusargs.get("trace_monitor")
+    assert prefix, "the simulator runs without +trace_monitor, so the monitor writes no file"
+    env = await bring_up(dut, ports=(0, 1, 2, 3), qps=(0, 1))
+    problems = []
+
+    # capture stopped after a matched trigger
+    before = monitor_files(prefix)
+    await env.host.write_many([(reg.TRACE_PRETRIGGER, 100),
+                               (reg.TRACE_TRIGGER, FIRST_REQUEST_PORT_3), (reg.TRACE_CTRL, 1)])
+    zero_length_reads(env, (0, 1, 2), 1200)
+    await env.wait_idle()
+    status = await env.host.read(reg.TRACE_STATUS)
+    assert status & 7 == 1 and (status >> 3) & 0x1FFF == 4096, \
+        f"TRACE_STATUS 0x{status:08x}, expected a full ring and no trigger"
+    zero_length_reads(env, (0, 3), 100)
+    await env.wait_idle()
+    status = await readout_to_file(env, "readout-stopped.trace")
+    assert status & 7 == 7 and 100 < (status >> 3) & 0x1FFF < 4096, \
+        f"TRACE_STATUS 0x{status:08x} after the stop"
+    problems += check_capture(dut, prefix, before, "readout-stopped.trace")
+
+    # capture done with a forced trigger
+    before = monitor_files(prefix)
+    await env.host.write_many([(reg.TRACE_PRETRIGGER, 4000),
+                               (reg.TRACE_TRIGGER, NEVER_TRIGGER), (reg.TRACE_CTRL, 1)])
+    zero_length_reads(env, (0, 1, 2, 3), 1200)
+    await env.wait_idle()
+    await env.host.write(reg.TRACE_CTRL, 2)
+    zero_length_reads(env, (1,), 40)
+    await env.wait_idle()
+    status = await readout_to_file(env, "readout-done.trace")
+    assert status & 7 == 7 and (status >> 3) & 0x1FFF == 4096, \
+        f"TRACE_STATUS 0x{status:08x}, the capture did not fill the ring"
+    problems += check_capture(dut, prefix, before, "readout-done.trace")
+
     for problem in problems:
         dut._log.error(problem)
     assert not problems, f"{len(problems)} differences, the first: {problems[0]}"

@@ -1,0 +1,1 @@
+"""Lab bring-up of the esino-rdma prototype board over the host port."""

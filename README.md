@@ -27,12 +27,13 @@ The test command, which continuous integration runs through `.ci/run`:
 
     make ci
 
-It lints, runs the reference model's tests, checks the documents, the pin plan and the timing
-judge, runs every unit testbench, the short top-level testbench and the planted-bug check, and
-synthesizes and packs the whole design for the LFE5U-85F beside the tests. The steps run as
-chains side by side, and the run closes with a line `ci: N passed, N failed`. From a fresh clone
-with an empty HOME it passed 11 of 11 steps in 686 s on commit c4bc6ea on the 15-core machine
-(592 s on d4057e0 at release 1.1).
+It lints, runs the reference model's tests and the lab package's tests (its register table
+against the interface description and an install into a fresh environment included), checks
+the documents, the pin plan and the timing judge, runs every unit testbench, the short
+top-level testbench and the planted-bug check, and synthesizes and packs the whole design for
+the LFE5U-85F beside the tests. The steps run as chains side by side, and the run closes with a
+line `ci: N passed, N failed`. From a fresh clone with an empty HOME it passed 11 of 11 steps
+in 686 s on commit c4bc6ea on the 15-core machine (592 s on d4057e0 at release 1.1).
 
 Full-size results, outside continuous integration, come from one target:
 
