@@ -142,7 +142,7 @@ module engine_issue
     end
 
     if (load) begin
-      request.tag   <= {2'(ENGINE), tag};
+      request.tag   <= {1'b0, 2'(ENGINE), tag};
       request.gen   <= host_gen[address[9]];
       request.write <= 1'b0;
       request.addr  <= address;

@@ -195,7 +195,7 @@ module hm_bridge
   logic [ENTRIES-1:0] discard;
   logic [ENTRIES-1:0] older [ENTRIES];
 
-  logic [7:0] entry_tag         [ENTRIES];
+  logic [8:0] entry_tag         [ENTRIES];
   logic       entry_gen         [ENTRIES];
   logic       entry_error       [ENTRIES];
   logic [4:0] entry_next_beat   [ENTRIES];
@@ -214,7 +214,7 @@ module hm_bridge
 
   logic               head_valid;
   logic               head_write;
-  logic [7:0]         head_tag;
+  logic [8:0]         head_tag;
   logic               head_gen;
   logic [7:0]         head_offset;
   logic [63:0]        head_wdata;
@@ -372,7 +372,7 @@ module hm_bridge
 
   // An entry's fields are written in the cycle after the read is taken, to keep the wide write
   // enables off the take decision.
-  logic [7:0]         allocation_tag;
+  logic [8:0]         allocation_tag;
   logic               allocation_gen;
   logic [7:0]         allocation_offset;
   logic [STAMP_W-1:0] allocation_stamp;
@@ -574,7 +574,7 @@ module hm_bridge
   logic [3:0] stream_entry;
   logic [5:0] stream_offset;
   logic [4:0] stream_beat;       // address bits [7:3] of the beat
-  logic [7:0] stream_tag;
+  logic [8:0] stream_tag;
   logic       stream_gen;
   logic       stream_error;
   logic [2:0] stream_first_byte;
@@ -693,7 +693,7 @@ module hm_bridge
   end
 
   assign completion_in_valid = beat_valid[PIPE-1];
-  assign completion_in_data  = {18'b0, completion_word};
+  assign completion_in_data  = {17'b0, completion_word};
 
   // Refused beats
   // The room check keeps the FIFO from refusing a beat while it runs. While it flushes after a

@@ -1,9 +1,9 @@
 // Host crossbar between the four engines, the host port and the two host channels.
 // Requests go to channel A or B by address bit 9, round robin per channel, and completions go
-// back to the engine in tag[7:6] on that channel's intake. Each channel keeps a mask of its
-// outstanding read tags and a generation bit. When a channel's bridge is reset, every tag in its
-// mask is completed as failed before the generation bit toggles, and completions that still
-// carry an old generation bit are dropped.
+// back to the engine in tag[7:6] on that channel's intake, or to the host port when tag[8] is set.
+// Each channel keeps a mask of its outstanding read tags and a generation bit. When a channel's
+// bridge is reset, every tag in its mask is completed as failed before the generation bit
+// toggles, and completions that still carry an old generation bit are dropped.
 module host_xbar
   import rdma_pkg::*;
 (
@@ -16,7 +16,7 @@ module host_xbar
   output logic [NUM_PORTS-1:0]        request_ready,
   input  host_req_t [NUM_PORTS-1:0]   request,
 
-  // host port memory loads
+  // host port memory loads and reads
   input  logic                        load_valid,
   output logic                        load_ready,
   input  host_req_t                   load_request,
@@ -42,6 +42,11 @@ module host_xbar
   output host_cpl_t                   completion_b,
   output logic [1:0]                  host_gen,
 
+  // host port completions, from either channel
+  output logic                        host_port_completion_valid,
+  input  logic                        host_port_completion_ready,
+  output host_cpl_t                   host_port_completion,
+
   // status
   output logic [8:0]                  outstanding_a,
   output logic [8:0]                  outstanding_b,
@@ -52,6 +57,7 @@ module host_xbar
 );
 
   localparam int SOURCES = NUM_PORTS + 1;
+  localparam int TAGS    = 257;
 
   // ---------------------------------------------------------------------------------------------
   // Generation bits
@@ -168,10 +174,12 @@ module host_xbar
   // ---------------------------------------------------------------------------------------------
   // Completions and outstanding tags
 
+  // held_target has one bit per engine and the host port on top.
   logic [1:0]      head_take;
   logic [1:0]      dropped;
   logic [1:0]      held_valid;
-  logic [1:0][NUM_PORTS-1:0] held_target;
+  logic [1:0][SOURCES-1:0] held_target;
+  logic [1:0]      host_port_ready;
   host_cpl_t [1:0] held;
   logic [1:0][8:0] outstanding_count;
   logic [1:0]      sweep_emit;
@@ -236,18 +244,19 @@ module host_xbar
     end
 
     // completion head
-    host_cpl_t    head;
-    logic         head_stale;
-    logic         held_ready;
-    logic         held_free;
-    logic [255:0] outstanding;
-    logic [7:0]   sweep_index;
-    logic         sweep_hit;
-    logic         sweep_step;
+    host_cpl_t       head;
+    logic            head_stale;
+    logic            held_ready;
+    logic            held_free;
+    logic [TAGS-1:0] outstanding;
+    logic [8:0]      sweep_index;
+    logic            sweep_hit;
+    logic            sweep_step;
 
     assign head       = host_cpl_t'(channel_completion[c][$bits(host_cpl_t)-1:0]);
     assign head_stale = head.gen != gen_current[c];
-    assign held_ready = (held_target[c] & (c[0] ? completion_b_ready : completion_a_ready)) != '0;
+    assign held_ready = (held_target[c] & {host_port_ready[c],
+                                           c[0] ? completion_b_ready : completion_a_ready}) != '0;
     assign held_free  = !held_valid[c] || held_ready;
 
     // A stale completion is dropped even while the intake is busy.
@@ -259,18 +268,19 @@ module host_xbar
     assign sweep_hit       = outstanding[sweep_index];
     assign sweep_step      = sweeping[c] && (!sweep_hit || held_free);
     assign sweep_emit[c]   = sweep_step && sweep_hit;
-    assign sweep_finish[c] = sweep_step && (sweep_index == 8'hFF);
+    assign sweep_finish[c] = sweep_step && (sweep_index == 9'(TAGS - 1));
 
     // mask update
     // A read's tag is set one cycle after its grant, from registers, because the path from the
     // requesters through the round robin into 256 enables missed core_clk at full size. A set
     // and a clear can then meet in one cycle, so each has its own decoder. They never name the
-    // same tag: a tag is requested again only after the engine has received the last beat that
-    // cleared it, and a sweep starts only after the grant's set has landed.
+    // same tag: a tag is requested again only after its requester has received the last beat
+    // that cleared it, and a sweep starts only after the grant's set has landed. The host port's
+    // tag is bit 256 of the mask, outside the 16 x 16 decoders.
     logic        set_request;
-    logic [7:0]  set_request_tag;
+    logic [8:0]  set_request_tag;
     logic        clear_request;
-    logic [7:0]  clear_request_tag;
+    logic [8:0]  clear_request_tag;
     logic [15:0] set_high;
     logic [15:0] set_low;
     logic [15:0] clear_high;
@@ -286,9 +296,10 @@ module host_xbar
     assign clear_request     = (head_take[c] && !head_stale && head.last) || sweep_emit[c];
     assign clear_request_tag = sweeping[c] ? sweep_index : head.tag;
 
-    assign set_high   = set_request ? (16'd1 << set_request_tag[7:4]) : '0;
+    assign set_high   = set_request && !set_request_tag[8] ? (16'd1 << set_request_tag[7:4]) : '0;
     assign set_low    = 16'd1 << set_request_tag[3:0];
-    assign clear_high = clear_request ? (16'd1 << clear_request_tag[7:4]) : '0;
+    assign clear_high = clear_request && !clear_request_tag[8] ? (16'd1 << clear_request_tag[7:4])
+                                                               : '0;
     assign clear_low  = 16'd1 << clear_request_tag[3:0];
 
     always_ff @(posedge clk or posedge rst) begin
@@ -303,15 +314,18 @@ module host_xbar
         for (int t = 0; t < 256; t++)
           if (set_high[t / 16] && set_low[t % 16])          outstanding[t] <= 1'b1;
           else if (clear_high[t / 16] && clear_low[t % 16]) outstanding[t] <= 1'b0;
+        if (set_request && set_request_tag[8])          outstanding[256] <= 1'b1;
+        else if (clear_request && clear_request_tag[8]) outstanding[256] <= 1'b0;
         outstanding_count[c] <= outstanding_count[c] + 9'(set_request) - 9'(clear_request);
 
-        // The intake valids come straight from held_target, one register per engine.
+        // The intake valids come straight from held_target, one register per target.
         if (head_take[c] && !head_stale) begin
           held_valid[c]  <= 1'b1;
-          held_target[c] <= NUM_PORTS'(1) << head.tag[7:6];
+          held_target[c] <= head.tag[8] ? SOURCES'(1) << NUM_PORTS : SOURCES'(1) << head.tag[7:6];
         end else if (sweep_emit[c]) begin
           held_valid[c]  <= 1'b1;
-          held_target[c] <= NUM_PORTS'(1) << sweep_index[7:6];
+          held_target[c] <= sweep_index[8] ? SOURCES'(1) << NUM_PORTS
+                                           : SOURCES'(1) << sweep_index[7:6];
         end else if (held_ready) begin
           held_valid[c]  <= 1'b0;
           held_target[c] <= '0;
@@ -341,13 +355,35 @@ module host_xbar
     end
   end
 
-  assign completion_a_valid = held_target[0];
-  assign completion_b_valid = held_target[1];
+  assign completion_a_valid = held_target[0][NUM_PORTS-1:0];
+  assign completion_b_valid = held_target[1][NUM_PORTS-1:0];
+
+  // The host port has one read outstanding, so only one channel holds its beats at a time.
+  // Channel A still goes first should both hold one.
+  assign host_port_ready[0] = host_port_completion_ready;
+  assign host_port_ready[1] = host_port_completion_ready && !held_target[0][NUM_PORTS];
+
+  assign host_port_completion_valid = held_target[0][NUM_PORTS] || held_target[1][NUM_PORTS];
+  assign host_port_completion       = held_target[0][NUM_PORTS] ? held[0] : held[1];
 
   assign completion_a  = held[0];
   assign completion_b  = held[1];
   assign outstanding_a = outstanding_count[0];
   assign outstanding_b = outstanding_count[1];
+
+`ifndef SYNTHESIS
+  // tag ownership
+  always @(posedge clk)
+    if (g_channel[0].outstanding[256] && g_channel[1].outstanding[256])
+      $error("host_xbar: host port tag outstanding on both channels");
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_tag_check
+    always @(posedge clk)
+      if (source_pop[s] && !source[s].write
+          && (s == NUM_PORTS ? source[s].tag != HOST_PORT_TAG : source[s].tag[8]))
+        $error("host_xbar: read with tag 0x%03x from requester %0d", source[s].tag, s);
+  end
+`endif
 
   // ---------------------------------------------------------------------------------------------
   // Counters

@@ -1,8 +1,10 @@
 // Host port command engine. It unescapes the byte stream from the USB FIFO, runs register reads
-// and writes on the register bus, turns memory loads into one-beat host writes and reads trace
-// entries through the trace window, and returns one escaped reply frame per command. While the
-// usb_reset level is high the command in progress and its reply are dropped, and input is then
-// discarded up to the next start code.
+// and writes on the register bus, turns memory loads into one-beat host writes, reads host memory
+// through a 512-byte buffer and reads trace entries through the trace window, and returns one
+// escaped reply frame per command. After a core reset or the usb_reset level the port answers
+// every command but sync with a not-synchronized status and runs none of them. While usb_reset
+// is high the command in progress and its reply are dropped, and input is then discarded up to
+// the next start code.
 module host_port
   import rdma_pkg::*;
 (
@@ -27,29 +29,38 @@ module host_port
   input  logic [31:0] bus_read_data,
   input  logic        bus_error,
 
-  // memory-load writes to the crossbar, which fills in the generation bit
+  // memory-load writes and memory reads to the crossbar, which fills in the generation bit
   output logic        load_valid,
   input  logic        load_ready,
   output host_req_t   load_request,
-  input  logic        load_pending
+  input  logic        load_pending,
+
+  // memory read completions
+  input  logic        completion_valid,
+  output logic        completion_ready,
+  input  host_cpl_t   completion
 );
 
   localparam logic [7:0] START  = 8'h7E;
   localparam logic [7:0] ESCAPE = 8'h7D;
 
-  localparam logic [7:0] OPCODE_READ  = 8'h01;
-  localparam logic [7:0] OPCODE_WRITE = 8'h02;
-  localparam logic [7:0] OPCODE_LOAD  = 8'h03;
-  localparam logic [7:0] OPCODE_TRACE = 8'h04;
+  localparam logic [7:0] OPCODE_READ        = 8'h01;
+  localparam logic [7:0] OPCODE_WRITE       = 8'h02;
+  localparam logic [7:0] OPCODE_LOAD        = 8'h03;
+  localparam logic [7:0] OPCODE_TRACE       = 8'h04;
+  localparam logic [7:0] OPCODE_SYNC        = 8'h05;
+  localparam logic [7:0] OPCODE_MEMORY_READ = 8'h06;
 
-  localparam logic [7:0] STATUS_OK        = 8'h00;
-  localparam logic [7:0] STATUS_BUS_ERROR = 8'h01;
-  localparam logic [7:0] STATUS_MALFORMED = 8'h02;
+  localparam logic [7:0] STATUS_OK               = 8'h00;
+  localparam logic [7:0] STATUS_BUS_ERROR        = 8'h01;
+  localparam logic [7:0] STATUS_MALFORMED        = 8'h02;
+  localparam logic [7:0] STATUS_NOT_SYNCHRONIZED = 8'h03;
+  localparam logic [7:0] STATUS_READ_FAILED      = 8'h04;
 
   localparam logic [31:0] TRACE_READ_INDEX = 32'h0020_0010;
   localparam logic [31:0] TRACE_DATA0      = 32'h0020_0014;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     HUNT,
     OPCODE,
     TAG,
@@ -63,6 +74,10 @@ module host_port
     TRACE_REWIND_WAIT,
     TRACE_NEXT,
     TRACE_READ_WAIT,
+    MEMORY_REQUEST,
+    MEMORY_WAIT,
+    MEMORY_FETCH,
+    MEMORY_SEND,
     REPLY,
     DRAIN
   } state_t;
@@ -99,6 +114,11 @@ module host_port
   logic [12:0] trace_left;
   logic [1:0]  trace_word;
   logic [63:0] trace_low;
+  logic        synchronized;
+  logic        request_read;
+  logic [9:0]  read_count;
+  logic        read_failed;
+  logic [6:0]  send_beat;
 
   assign fields_next = {fields, in_byte};
 
@@ -108,6 +128,7 @@ module host_port
   logic [15:0] trace_first;
   logic [15:0] trace_count;
   logic        load_ok;
+  logic        read_ok;
   logic        trace_ok;
   logic [11:0] trace_last;
   logic [11:0] trace_first_held;
@@ -118,16 +139,25 @@ module host_port
   assign trace_count = fields_next[15:0];
   assign load_ok     = load_count >= 16'd8 && load_count <= 16'd1024 && load_count[2:0] == 3'd0
                        && load_start[2:0] == 3'd0;
+  assign read_ok     = load_count >= 16'd8 && load_count <= 16'd512 && load_count[2:0] == 3'd0
+                       && load_start[2:0] == 3'd0
+                       && (11'(load_start[8:0]) + load_count[10:0]) <= 11'd512;
   assign trace_ok    = trace_count != 16'd0 && (17'(trace_first) + 17'(trace_count)) <= 17'd4096;
   assign trace_last  = 12'(trace_first + trace_count - 16'd1);
 
+  // lane 0 holds the lowest address and leaves first
+  function automatic logic [63:0] address_order(input logic [63:0] lanes);
+    for (int i = 0; i < 8; i++) address_order[63 - 8 * i -: 8] = lanes[8 * i +: 8];
+  endfunction
+
   function automatic logic [3:0] field_bytes(input logic [7:0] code);
     case (code)
-      OPCODE_READ:  return 4'd4;
-      OPCODE_WRITE: return 4'd8;
-      OPCODE_LOAD:  return 4'd6;
-      OPCODE_TRACE: return 4'd4;
-      default:      return 4'd0;
+      OPCODE_READ:        return 4'd4;
+      OPCODE_WRITE:       return 4'd8;
+      OPCODE_LOAD:        return 4'd6;
+      OPCODE_TRACE:       return 4'd4;
+      OPCODE_MEMORY_READ: return 4'd6;
+      default:            return 4'd0;
     endcase
   endfunction
 
@@ -145,11 +175,12 @@ module host_port
   assign emit_byte   = send_data[71:64];
   assign emit        = state == REPLY && send_left != 0 && output_free && !escape_pending;
 
-  // bus access or host write still open
+  // bus access, host write or host read still open
   logic bus_pending;
+  logic read_pending;
   logic outstanding;
 
-  assign outstanding = bus_pending || bus_valid || load_valid;
+  assign outstanding = bus_pending || bus_valid || load_valid || read_pending;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)            bus_pending <= 1'b0;
@@ -189,6 +220,37 @@ module host_port
     end
   end
 
+  // host read and its completions
+  // The read is open from the crossbar's accept to the beat with last set. Every beat is written
+  // at its offset, so the beats may arrive in any order.
+  logic        completion_take;
+  logic        buffer_read;
+  logic [63:0] buffer_data;
+
+  assign completion_ready = !rst;
+  assign completion_take  = completion_valid && completion_ready;
+  assign buffer_read      = state == MEMORY_FETCH || state == MEMORY_SEND;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                                           read_pending <= 1'b0;
+    else if (load_valid && load_ready && request_read) read_pending <= 1'b1;
+    else if (completion_take && completion.last)       read_pending <= 1'b0;
+  end
+
+  prim_ram_sdp #(
+    .WIDTH(64), .DEPTH(64), .BYTE_WIDTH(64), .NO_COLLISION(1'b1), .BLOCK(1'b1)
+  ) read_buffer (
+    .clk              (clk),
+    .write_enable     (completion_take && read_pending),
+    .write_byte_enable(1'b1),
+    .write_address    (completion.offset),
+    .write_data       (completion.data),
+    .read_enable      (buffer_read),
+    .read_clear       (1'b0),
+    .read_address     (send_beat[5:0]),
+    .read_data        (buffer_data)
+  );
+
   // command sequencer
   task automatic reply_status(input logic [7:0] status);
     send_data      <= {START, tag, status, 48'h0};
@@ -212,6 +274,8 @@ module host_port
       state          <= HUNT;
       after_send     <= HUNT;
       escaped        <= 1'b0;
+      synchronized   <= 1'b0;
+      request_read   <= 1'b0;
       bus_valid      <= 1'b0;
       load_valid  <= 1'b0;
       send_left      <= '0;
@@ -227,8 +291,9 @@ module host_port
 
       if (usb_reset) begin
         // an access already started must finish, so that its answer is not taken later
-        escaped   <= 1'b0;
-        send_left <= '0;
+        escaped      <= 1'b0;
+        synchronized <= 1'b0;
+        send_left    <= '0;
         if (load_valid && load_ready) load_valid <= 1'b0;
         if (outstanding) state <= DRAIN;
         else             state <= HUNT;
@@ -245,12 +310,18 @@ module host_port
             end
           end
 
+          // While the port is not synchronized, every opcode but sync is answered here and the
+          // rest of its frame is discarded.
           TAG: begin
             if (in_word) begin
               tag         <= in_byte;
               fields_left <= field_bytes(opcode);
-              if (field_bytes(opcode) == 0) begin
-                send_data      <= {START, in_byte, STATUS_MALFORMED, 48'h0};
+              if (opcode == OPCODE_SYNC || !synchronized || field_bytes(opcode) == 0) begin
+                if (opcode == OPCODE_SYNC) synchronized <= 1'b1;
+                send_data      <= {START, in_byte,
+                                   opcode == OPCODE_SYNC ? STATUS_OK
+                                   : !synchronized ? STATUS_NOT_SYNCHRONIZED : STATUS_MALFORMED,
+                                   48'h0};
                 send_left      <= 4'd3;
                 send_first_raw <= 1'b1;
                 after_send     <= HUNT;
@@ -285,7 +356,20 @@ module host_port
                       load_address <= load_start;
                       load_left    <= load_count[10:0];
                       lane         <= '0;
+                      request_read <= 1'b0;
                       state        <= LOAD_DATA;
+                    end else begin
+                      reply_status(STATUS_MALFORMED);
+                    end
+                  end
+                  OPCODE_MEMORY_READ: begin
+                    if (read_ok) begin
+                      load_address <= load_start;
+                      read_count   <= load_count[9:0];
+                      read_failed  <= 1'b0;
+                      request_read <= 1'b1;
+                      load_valid   <= 1'b1;
+                      state        <= MEMORY_REQUEST;
                     end else begin
                       reply_status(STATUS_MALFORMED);
                     end
@@ -409,6 +493,45 @@ module host_port
             end
           end
 
+          MEMORY_REQUEST: begin
+            if (load_ready) begin
+              load_valid <= 1'b0;
+              state      <= MEMORY_WAIT;
+            end
+          end
+
+          MEMORY_WAIT: begin
+            if (completion_take && completion.status != CPL_OK) read_failed <= 1'b1;
+            if (completion_take && completion.last) begin
+              send_data      <= {START, tag,
+                                 read_failed || completion.status != CPL_OK ? STATUS_READ_FAILED
+                                                                            : STATUS_OK,
+                                 48'h0};
+              send_left      <= 4'd3;
+              send_first_raw <= 1'b1;
+              send_beat      <= '0;
+              if (read_failed || completion.status != CPL_OK) after_send <= HUNT;
+              else                                            after_send <= MEMORY_FETCH;
+              state          <= REPLY;
+            end
+          end
+
+          MEMORY_FETCH: begin
+            send_beat <= send_beat + 1'b1;
+            state     <= MEMORY_SEND;
+          end
+
+          // The buffer already reads the next beat while this one goes out.
+          MEMORY_SEND: begin
+            send_data      <= {address_order(buffer_data), 8'h0};
+            send_left      <= 4'd8;
+            send_first_raw <= 1'b0;
+            send_beat      <= send_beat + 1'b1;
+            if (send_beat == 7'(read_count[9:3])) after_send <= HUNT;
+            else                                  after_send <= MEMORY_SEND;
+            state          <= REPLY;
+          end
+
           REPLY: begin
             if (emit) begin
               send_data      <= {send_data[63:0], 8'h0};
@@ -419,9 +542,11 @@ module host_port
             end
           end
 
+          // A read's late beats must not land in the buffer of the next one, so its last beat is
+          // awaited too.
           DRAIN: begin
             if (load_valid && load_ready) load_valid <= 1'b0;
-            if (!bus_pending && !bus_valid && !(load_valid && !load_ready)) state <= HUNT;
+            if (!bus_pending && !bus_valid && !load_valid && !read_pending) state <= HUNT;
           end
 
           default: state <= HUNT;
@@ -430,14 +555,35 @@ module host_port
     end
   end
 
-  // host write of one beat, tag 0
+  // host write of one beat, or the memory read
   always_comb begin
     load_request       = '0;
-    load_request.write = 1'b1;
+    load_request.tag   = HOST_PORT_TAG;
+    load_request.write = !request_read;
     load_request.addr  = load_address;
-    load_request.len   = 10'd8;
+    load_request.len   = request_read ? read_count : 10'd8;
     load_request.wdata = beat;
     load_request.wbe   = 8'hFF;
   end
+
+  logic unused_gen;
+  assign unused_gen = completion.gen;
+
+`ifndef SYNTHESIS
+  // completions of the one read
+  always @(posedge clk) begin
+    if (completion_valid && !read_pending)
+      $error("host_port: completion of tag 0x%03x with no read outstanding", completion.tag);
+    if (completion_valid && read_pending) begin
+      if (completion.tag != HOST_PORT_TAG)
+        $error("host_port: completion of tag 0x%03x", completion.tag);
+      if (completion.status == CPL_OK && 10'({completion.offset, 3'd0}) >= read_count)
+        $error("host_port: beat offset %0d beyond a read of %0d bytes", completion.offset,
+               read_count);
+      if (completion.status == CPL_OK && completion.be != 8'hFF)
+        $error("host_port: beat with byte enables %h", completion.be);
+    end
+  end
+`endif
 
 endmodule

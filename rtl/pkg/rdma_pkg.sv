@@ -23,10 +23,11 @@ package rdma_pkg;
   } frame_word_t;
 
   // host request (crossbar, bridge request FIFO)
-  // Tag is {engine[1:0], index[5:0]}. Writes come only from the host port, are posted,
-  // cover one beat and use wdata and wbe with little-endian lanes (lane i = address[2:0] == i).
+  // Tag is {1'b0, engine[1:0], index[5:0]} from an engine and HOST_PORT_TAG from the host port.
+  // Writes come only from the host port, are posted, cover one beat and use wdata and wbe with
+  // little-endian lanes (lane i = address[2:0] == i).
   typedef struct packed {
-    logic [7:0]         tag;
+    logic [8:0]         tag;
     logic               gen;
     logic               write;
     logic [HADDR_W-1:0] addr;
@@ -35,15 +36,17 @@ package rdma_pkg;
     logic [7:0]         wbe;
   } host_req_t;
 
+  localparam logic [8:0] HOST_PORT_TAG = 9'h100;
+
   localparam logic [1:0] CPL_OK     = 2'd0;
   localparam logic [1:0] CPL_FAILED = 2'd1;   // made by the crossbar after a bridge reset
   localparam logic [1:0] CPL_ERROR  = 2'd2;   // bridge: address outside memory
 
-  // host completion (90 bits, carried in the 108-bit completion FIFO)
+  // host completion (91 bits, carried in the 108-bit completion FIFO)
   // offset is the beat index counted from beat (addr >> 3) of the request.
   // data lane i holds the byte at address {beat, i[2:0]}.
   typedef struct packed {
-    logic [7:0]  tag;
+    logic [8:0]  tag;
     logic        gen;
     logic [5:0]  offset;
     logic        last;

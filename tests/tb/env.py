@@ -181,6 +181,7 @@ class Env:
                 raise TestbenchError("SDRAMs not initialized 2 ms after reset")
             await Timer(10, unit="us")
         self.host.resync()
+        await self.host.sync()
         identity = await self.host.read(reg.ID)
         if identity != reg.ID_VALUE:
             raise TestbenchError(f"ID register reads 0x{identity:08x}")
@@ -460,6 +461,7 @@ async def bring_up(dut, ports=(0,), qps=(0,), settings: Optional[QpSettings] = N
         await env.reset_domain("core")
     await env.settle()
     env.host.resync()
+    await env.host.sync()
     for phy in env.phys:
         phy.tolerate_cut = False
     await env.configure_bridges(**(bridge or {}))

@@ -58,9 +58,9 @@ RX_EVENT = [("is_ack", 1), ("qp", 4), ("psn", 24), ("va", 64), ("rkey", 32), ("d
             ("syndrome", 8), ("msn", 24)]
 TX_DESC = [("qp", 4), ("opcode", 8), ("psn", 24), ("syndrome", 8), ("msn", 24),
            ("has_payload", 1), ("slot", 3), ("start", 12), ("length", 13)]
-HOST_REQ = [("tag", 8), ("gen", 1), ("write", 1), ("addr", 32), ("len", 10), ("wdata", 64),
+HOST_REQ = [("tag", 9), ("gen", 1), ("write", 1), ("addr", 32), ("len", 10), ("wdata", 64),
             ("wbe", 8)]
-HOST_CPL = [("tag", 8), ("gen", 1), ("offset", 6), ("last", 1), ("status", 2), ("be", 8),
+HOST_CPL = [("tag", 9), ("gen", 1), ("offset", 6), ("last", 1), ("status", 2), ("be", 8),
             ("data", 64)]
 TRACE = [("code", 4), ("qp", 4), ("info", 14)]
 

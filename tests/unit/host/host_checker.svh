@@ -78,7 +78,7 @@ function automatic host_req_t random_request(input int max_length, input bit ali
   value.addr = random_block();
   if (!aligned) value.addr[8:0] = 9'($urandom_range(0, 512 - length));
   value.len  = 10'(length);
-  value.tag  = 8'(free_tag(source));
+  value.tag  = 9'(free_tag(source));
   case ($urandom_range(0, 29))
     0, 1, 2: if (allow_writes) begin
       value.write    = 1'b1;
@@ -99,7 +99,7 @@ function automatic host_req_t fixed_request(input int length, input bit aligned,
   value.addr = random_block();
   if (!aligned) value.addr[8:0] = 9'($urandom_range(0, 512 - length));
   value.len  = 10'(length);
-  value.tag  = 8'(free_tag(source));
+  value.tag  = 9'(free_tag(source));
   return value;
 endfunction
 

@@ -35,6 +35,8 @@ module tb_host_xbar;
   logic [31:0]               failed_count, gen_dropped_count;
   logic                      failed_clear = 1'b0;
   logic                      gen_dropped_clear = 1'b0;
+  logic                      host_port_completion_valid;
+  host_cpl_t                 host_port_completion;
 
   // channels
   logic [1:0]          channel_request_valid, channel_request_ready;
@@ -57,6 +59,7 @@ module tb_host_xbar;
     .channel_completion_valid, .channel_completion_ready, .channel_completion, .bridge_reset,
     .completion_a_valid, .completion_a_ready, .completion_a,
     .completion_b_valid, .completion_b_ready, .completion_b, .host_gen,
+    .host_port_completion_valid, .host_port_completion_ready(1'b1), .host_port_completion,
     .outstanding_a, .outstanding_b, .failed_count, .failed_clear,
     .gen_dropped_count, .gen_dropped_clear
   );
@@ -137,6 +140,11 @@ module tb_host_xbar;
           check_channel(completion_b, e, 1'b1);
           check_beat(completion_b, 0);
         end
+      end
+      if (host_port_completion_valid) begin
+        errors++;
+        $display("%0t tag %0d delivered to the host port, which only writes here", $realtime,
+                 host_port_completion.tag);
       end
     end
     completion_a_ready <= stall_completions ? NUM_PORTS'($urandom()) : '1;

@@ -67,13 +67,15 @@ module tb_hostport;
   logic [31:0] bus_address, bus_write_data, bus_read_data;
   logic        load_valid, load_ready, load_pending;
   host_req_t   load_request;
+  logic        completion_ready;
 
   host_port command_engine (
     .clk(core_clk), .rst(core_rst), .usb_reset(usb_reset_seen),
     .in_valid(host_rx_valid), .in_ready(host_rx_ready), .in_data(host_rx_data),
     .out_valid(host_tx_valid), .out_ready(host_tx_ready), .out_data(host_tx_data),
     .bus_valid, .bus_write, .bus_address, .bus_write_data, .bus_ready, .bus_read_data,
-    .bus_error, .load_valid, .load_ready, .load_request, .load_pending
+    .bus_error, .load_valid, .load_ready, .load_request, .load_pending,
+    .completion_valid(1'b0), .completion_ready, .completion('0)
   );
 
   logic             global_valid, global_ready, global_error;
@@ -338,6 +340,14 @@ module tb_hostport;
     status = reply[1];
   endtask
 
+  // Every reset leaves the port answering only sync.
+  task automatic synchronize(input byte unsigned tag);
+    byte unsigned reply [$];
+    send({8'h05, tag});
+    receive(2, reply);
+    if (reply.size() == 2 && (reply[0] != tag || reply[1] != 8'h00)) fail("sync reply");
+  endtask
+
   task automatic expect_read(input byte unsigned tag, input logic [31:0] address,
                              input logic [31:0] expected, input byte unsigned expected_status = 0);
     byte unsigned status;
@@ -368,6 +378,7 @@ module tb_hostport;
   initial begin
     event_valid = '0;
     release_resets();
+    synchronize(8'h10);
     run_tests();
     if (chip.errors != 0) fail($sformatf("%0d chip protocol errors", chip.errors));
     if (errors == 0) $display("PASS");

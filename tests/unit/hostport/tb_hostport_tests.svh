@@ -87,7 +87,7 @@ task automatic test_load;
       host_req_t request;
       request = load_seen[first + beat];
       if (request.addr !== 32'h1200 + 8 * beat || !request.write || request.len != 10'd8
-          || request.wbe !== 8'hFF || request.tag !== 8'h00)
+          || request.wbe !== 8'hFF || request.tag !== HOST_PORT_TAG)
         fail($sformatf("load beat %0d: address %h", beat, request.addr));
       for (int lane = 0; lane < 8; lane++)
         if (request.wdata[8 * lane +: 8] !== data[8 * beat + lane])
@@ -190,11 +190,12 @@ task automatic test_usb_reset;
   while (chip.from_fpga.size() > 0 && !(chip.from_fpga[0] == 8'h7E && chip.from_fpga.size() > 1
          && chip.from_fpga[1] == 8'h62))
     void'(chip.from_fpga.pop_front());
-  receive(6, reply);
-  if (reply.size() == 6 && (reply[0] != 8'h62 || reply[1] != 8'h00 || reply[5] != 8'h7E))
+  receive(2, reply);
+  if (reply.size() == 2 && (reply[0] != 8'h62 || reply[1] != 8'h03))
     fail("first command after the usb reset");
   repeat (200) @(posedge usb_clk);
   if (chip.from_fpga.size() != 0) fail("bytes after the reply that followed the usb reset");
+  synchronize(8'h66);
 
   // reset while a command waits on a silent slave
   send({8'h01, 8'h63, 8'h00, 8'h13, 8'h00, 8'h00});
@@ -202,6 +203,7 @@ task automatic test_usb_reset;
   usb_rst_raw = 1'b1;
   repeat (20) @(posedge core_clk);
   usb_rst_raw = 1'b0;
+  synchronize(8'h67);
   expect_read(8'h64, 32'h0000_0004, 32'h4);
   repeat (400) @(posedge core_clk);
   if (chip.from_fpga.size() != 0) fail("reply for a command from before the usb reset");
@@ -225,6 +227,7 @@ task automatic test_core_reset;
   repeat (30) @(posedge core_clk);
   chip.from_fpga.delete();
   first = load_seen.size();
+  synchronize(8'h73);
   expect_read(8'h71, 32'h0000_0008, 32'h0);
   expect_read(8'h72, 32'h0000_0100, 32'h2);
   if (load_seen.size() != first) fail("load went on after the core reset");
