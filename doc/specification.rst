@@ -553,14 +553,37 @@ engine sees this only as the end of the requests.
 Rate with response loss
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-With responses lost, the requester re-issues at each gap and the restart refetches about nine
-packets per loss: the lost response, those sent before the re-issue reaches the engine, and the
-QP's live slots. At line rate a port sends 29,890 responses a second. With 2% of them lost,
-598 losses a second refetch about 176 Mb/s per port and 0.7 Gb/s for four ports, which fits in
-the 1.68 Gb/s (5.6 - 3.92 Gb/s) of SDRAM headroom. The host therefore does not limit the rate.
+A lost response costs about the same in both modes. The requester finds the gap at the next
+response of the QP and re-issues the READ (standard mode) or sends a sequence error NAK
+(acknowledging mode), and the engine goes back to the lost PSN with the QP's live slots stale.
+Each loss therefore refetches about nine packets: the lost response, those sent before the
+re-issue or NAK reaches the engine, and the QP's live slots. At line rate a port sends 29,890
+responses a second. With 2% of them lost, 598 losses a second refetch about 176 Mb/s per port
+and 0.7 Gb/s for four ports, which fits in the 1.68 Gb/s (5.6 - 3.92 Gb/s) of SDRAM headroom.
+The host therefore does not limit the rate.
 
 If each refetched packet also took its link time again, the payload would fall to
 979.4 x (1 - 0.02 x 9) = 803 Mb/s per port, 3.21 Gb/s for four ports. Live slots that had not
 been sent yet cost host bandwidth only, so we expect the measured rate to be at or above this
-figure. It is an expectation rather than a target, and the rate run rate_standard_loss measures
-it.
+figure. It is an expectation rather than a target.
+
+The rate runs rate_loss and rate_standard_loss lose more than 2%. Besides the 2% at random,
+every QP loses the first, a middle and the last response of one of its READs, each at the moment
+it is due, so each of these costs a full recovery. A port carries 1,024 responses in these runs
+and loses 12 of them by placement, so for the runs we work the figures again:
+
+============  =========================  ==========================
+Figure        Per port                   Worked as
+============  =========================  ==========================
+loss share    3.17% of the responses     0.02 + 12 / 1,024
+losses        948 a second               0.0317 x 29,890
+refetch       280 Mb/s (1.12 Gb/s for    948 x 9 x 4,096 x 8 bits
+              four ports)
+payload       700 Mb/s (2.80 Gb/s for    979.4 x (1 - 0.0317 x 9)
+              four ports)
+============  =========================  ==========================
+
+The refetch still fits in the 1.68 Gb/s of headroom, and we expect the accepted rate of these
+runs to be at or above 700 Mb/s per port. The three placed losses of a READ come close together,
+but a loss can only make stale the live slots that the QP holds at that moment, eight at most, so
+the nine packets per loss still bound each of them.

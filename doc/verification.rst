@@ -390,9 +390,10 @@ Full-length runs
 
 ``make rate-runs`` runs one simulator run per case file of ``tests/cases/rate``, all four ports
 at once with a bridge latency of 250 clk125 cycles (2 us), and ``tests/tb/rates.py`` sums the
-results up in one table. A port's payload rate is measured from its first to its last payload
-byte. At exact line rate this window reads above 979.4 Mb/s (979.75 Mb/s for 64 packets of
-4,096 bytes), because it leaves out one packet's overhead.
+results up in one table. The runs go side by side under ``make -j``. A port's payload rate is
+measured from its first to its last payload byte. At exact line rate this window reads above
+979.4 Mb/s (979.75 Mb/s for 64 packets of 4,096 bytes), because it leaves out one packet's
+overhead.
 
 ======================  ===========================================  ===============================
 Case                    Traffic per port                             Pass mark
@@ -407,10 +408,15 @@ rate_unaligned          four QPs, eight unaligned READs of about     as rate_ali
                         (128 packets)
 rate_unaligned_lfsr     rate_unaligned with 64-byte completions      as rate_aligned
                         in LFSR order
-rate_loss               rate_unaligned with 2% of the responses      every READ completes and every
-                        lost                                         QP ends ready, and the rates
+rate_loss               rate_unaligned eight times over, 2% of the   every READ completes, every QP
+                        responses lost at random, and the first, a   ends ready, the four ports
+                        middle and the last response of one READ     lose at least 100 responses,
+                        of every QP lost when due                    and every QP loses its three
+                                                                     placed responses. The rates
                                                                      are tabled against
                                                                      rate_unaligned
+rate_standard_loss      rate_loss with standard RC requesters        as rate_loss, against
+                                                                     rate_standard_unaligned
 ======================  ===========================================  ===============================
 
 In every case each QP must complete all its READs without a requester error and end in the

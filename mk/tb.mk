@@ -78,23 +78,22 @@ tb-short: $(addprefix tb-short-,$(TB_SHORT_LIST))
 		python3 tests/tb/check_results.py --dir $(TB_BUILD)/short/$$module || status=1; \
 	done; exit $$status
 
-# one simulator run per case file, each judged alone and then summed up in one table
-RATE_CASES := $(sort $(wildcard tests/cases/rate/rate_*.json))
+# One simulator run per case file, each judged alone and then summed up in one table. The cases
+# run side by side under make -j, and the two loss cases, which take longest, go first.
+RATE_CASES := $(sort $(wildcard tests/cases/rate/rate_*loss.json)) \
+              $(sort $(filter-out %loss.json,$(wildcard tests/cases/rate/rate_*.json)))
+RATE_NAMES = $(basename $(notdir $(RATE_CASES)))
 
-define rate_case
-$(call tb_run,plain,rate/$(basename $(notdir $(1))),test_rate,TB_RATE_CASE=$(CURDIR)/$(1) TB_RATE_RESULT=result.json)
+rate-case-%: $(TB_BUILD)/plain/obj/Vtop
+	$(call tb_run,plain,rate/$*,test_rate,TB_RATE_CASE=$(abspath $(filter $*.json %/$*.json,$(RATE_CASES))) TB_RATE_RESULT=result.json)
 
-endef
-
-rate-runs: $(TB_BUILD)/plain/obj/Vtop
-	rm -rf $(TB_BUILD)/rate
-	$(foreach case,$(RATE_CASES),$(call rate_case,$(case)))
+rate-runs: $(addprefix rate-case-,$(RATE_NAMES))
 	status=0; \
-	for case in $(basename $(notdir $(RATE_CASES))); do \
+	for case in $(RATE_NAMES); do \
 		python3 tests/tb/check_results.py --dir $(TB_BUILD)/rate/$$case || status=1; \
 	done; \
 	PYTHONPATH=$(TB_PYTHON) python3 tests/tb/rates.py --output $(TB_BUILD)/rate/rate.rst \
-		$(foreach case,$(basename $(notdir $(RATE_CASES))),$(TB_BUILD)/rate/$(case)/result.json) \
+		$(foreach case,$(RATE_NAMES),$(TB_BUILD)/rate/$(case)/result.json) \
 		|| status=1; \
 	exit $$status
 

@@ -66,7 +66,18 @@ class Faults:
     duplicate_rate: float = 0.0
     seed: int = 1
     drop_response_psns: set = field(default_factory=set)
+    drop_due_psns: set = field(default_factory=set)
     drop_request_psns: set = field(default_factory=set)
+
+
+@dataclass
+class Loss:
+    """One response the requester lost, and whether it would have taken it."""
+
+    psn: int
+    opcode: int
+    cause: str
+    due: bool
 
 
 @dataclass
@@ -113,6 +124,7 @@ class Requester:
         self.restarting = False
         self.gap_reissue_psn = None
         self.accepted = []
+        self.losses = []
         self.packets_since_ack = 0
         self.retry_count = 0
         self.deadline = None
@@ -286,14 +298,17 @@ class Requester:
             self._on_cnp(frame)
             return
         if self.faults.drop_response_psns and self._drop_by_psn(frame):
-            self.counters["responses_dropped"] += 1
+            self._lose(frame, "psn")
             return
         if self.faults.drop_responses > 0:
             self.faults.drop_responses -= 1
-            self.counters["responses_dropped"] += 1
+            self._lose(frame, "count")
+            return
+        if self.faults.drop_due_psns and self._drop_when_due(frame):
+            self._lose(frame, "due")
             return
         if self.faults.response_loss and self.random.random() < self.faults.response_loss:
-            self.counters["responses_dropped"] += 1
+            self._lose(frame, "rate")
             return
         try:
             packet = fr.parse(frame)
@@ -336,6 +351,36 @@ class Requester:
             return False
         self.faults.drop_response_psns.discard(packet.psn)
         return True
+
+    def _drop_when_due(self, frame):
+        try:
+            packet = fr.parse(frame)
+        except fr.FrameError:
+            return False
+        if packet.psn not in self.faults.drop_due_psns or not self._due(packet):
+            return False
+        self.faults.drop_due_psns.discard(packet.psn)
+        return True
+
+    def _due(self, packet):
+        """Whether this response would be taken now, as opposed to a duplicate, a response
+        after a gap or one from before a re-issue."""
+        if packet.opcode not in fr.READ_RESPONSES or not self.outstanding:
+            return False
+        if packet.psn != self.expected_psn:
+            return False
+        if self.config.standard and self.restarting:
+            return packet.opcode == self._restart_opcode()
+        return True
+
+    def _lose(self, frame, cause):
+        self.counters["responses_dropped"] += 1
+        try:
+            packet = fr.parse(frame)
+        except fr.FrameError:
+            self.losses.append(Loss(None, None, cause, False))
+            return
+        self.losses.append(Loss(packet.psn, packet.opcode, cause, self._due(packet)))
 
     def _fail(self, packet, message):
         raise RequesterError(f"{self.name}: {message} ({packet.summary()})")

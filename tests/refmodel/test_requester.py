@@ -4,7 +4,7 @@ import pytest
 
 from helpers import HOST_BASE, ideal_responses, make_requester, shared_host
 from refmodel import frames as fr
-from refmodel.requester import Faults, RequesterError
+from refmodel.requester import Faults, Loss, RequesterError
 
 VA = 0x1000_0000_0000
 
@@ -268,6 +268,25 @@ def test_drop_response_by_psn(host):
     for response in responses[1:]:
         requester.on_frame(response)
     assert requester.idle
+
+
+def test_drop_response_when_due(host):
+    """A listed PSN is lost when its response is due, not while it arrives after a gap."""
+    requester = make_requester(host, ack_every=0, ack_on_last=False,
+                               faults=Faults(drop_response_psns={1}, drop_due_psns={2}))
+    requester.read(VA, 3 * 4096)
+    responses = ideal_responses(requester.pending_frames(0)[0], host, requester.config, 1)
+    for response in responses:
+        requester.on_frame(response)
+    assert requester.counters["gaps"] == 1 and not requester.faults.drop_response_psns
+    assert requester.faults.drop_due_psns == {2}
+
+    for response in responses[1:] + responses[2:]:
+        requester.on_frame(response)
+    assert requester.idle and not requester.faults.drop_due_psns
+    assert requester.losses == [Loss(1, fr.OP_READ_RESPONSE_MIDDLE, "psn", True),
+                                Loss(2, fr.OP_READ_RESPONSE_LAST, "due", True)]
+    assert requester.counters["responses_dropped"] == 2
 
 
 def test_read_at_explicit_psn(host):

@@ -131,6 +131,43 @@ def port_rate_dict(rate: PortRate) -> dict:
 
 # summary of the case results
 
+LOSS_KINDS = ("random", "random_due", "first", "middle", "last", "lost")
+LOSS_RULE = "  ".join(["====", "========", "========", "========", "========"] + ["======"] * 7
+                      + ["========"])
+
+
+def loss_row(name, lossless, wire, accepted, counts) -> str:
+    share = 100.0 * accepted / lossless if lossless else 0.0
+    return (f"{name:<4}  {lossless:<8.2f}  {wire:<8.2f}  {accepted:<8.2f}  {share:<8.1f}  "
+            + "  ".join(f"{counts[key]:<6}" for key in LOSS_KINDS + ("resent",))
+            + f"  {counts['timeouts']}")
+
+
+def loss_table(result: dict, base: dict) -> List[str]:
+    """Rates of a loss case beside its lossless reference, with the losses by kind."""
+    lines = [f"{result['case']} against {result['reference']}:", "", LOSS_RULE,
+             "Port  Lossless  Wire      Accepted  Accepted  Random  Random  First   Middle  "
+             "Last    Lost    Resent  Timeouts",
+             "      Mb/s      Mb/s      Mb/s      %                 due", LOSS_RULE]
+    all_counts = dict.fromkeys(LOSS_KINDS + ("resent", "timeouts"), 0)
+    lossless = wire = accepted = 0.0
+    for row, base_row in zip(result["ports"], base["ports"]):
+        qps = [item for item in result["qps"] if item["port"] == row["port"]]
+        counts = {key: sum(item["losses"][key] for item in qps) for key in LOSS_KINDS[:-1]}
+        counts["lost"] = sum(item["responses_dropped"] for item in qps)
+        counts["resent"] = row["responses"] - result["packets_per_port"]
+        counts["timeouts"] = sum(item["timeouts"] for item in qps)
+        lines.append(loss_row(str(row["port"]), base_row["mbps"], row["mbps"],
+                              row["accepted_mbps"], counts))
+        for key, value in counts.items():
+            all_counts[key] += value
+        lossless += base_row["mbps"]
+        wire += row["mbps"]
+        accepted += row["accepted_mbps"]
+    lines.append(loss_row("all", lossless, wire, accepted, all_counts))
+    return lines + [LOSS_RULE, ""]
+
+
 def summary(results: List[dict]) -> Tuple[str, List[str]]:
     """Table of every case and port, and the problems that fail the run."""
     problems = []
@@ -167,20 +204,7 @@ def summary(results: List[dict]) -> Tuple[str, List[str]]:
         if base is None:
             problems.append(f"{result['case']}: reference case {reference} has no result")
             continue
-        rule = "====  ========  =========  =========  ==========  ====  ======  ========"
-        lines += [f"{result['case']} against {reference}:", "", rule,
-                  "Port  Lossless  Wire       Accepted   Accepted %  Lost  Resent  Timeouts",
-                  "      Mb/s      Mb/s       Mb/s", rule]
-        for row, base_row in zip(result["ports"], base["ports"]):
-            share = 100.0 * row["accepted_mbps"] / base_row["mbps"] if base_row["mbps"] else 0.0
-            qps = [item for item in result["qps"] if item["port"] == row["port"]]
-            lost = sum(item["responses_dropped"] for item in qps)
-            timeouts = sum(item["timeouts"] for item in qps)
-            resent = row["responses"] - result["packets_per_port"]
-            lines.append(f"{row['port']:<4}  {base_row['mbps']:<8.2f}  {row['mbps']:<9.2f}  "
-                         f"{row['accepted_mbps']:<9.2f}  {share:<10.1f}  {lost:<4}  "
-                         f"{resent:<6}  {timeouts}")
-        lines += [rule, ""]
+        lines += loss_table(result, base)
     if not results:
         problems.append("no case result")
     return "\n".join(lines), problems

@@ -15,7 +15,7 @@ from refmodel import ecn
 from refmodel import frames as fr
 
 CASE_KEYS = {"name", "source", "setup", "reads"}
-OPTIONAL_KEYS = {"loss", "reference", "marking"}
+OPTIONAL_KEYS = {"loss", "reference", "marking", "repeat"}
 MARKING_KEYS = {"reads", "acks", "cnp_interval_us"}
 SETUP_KEYS = {"ports", "qps", "window", "ack_every", "timeout_us", "retry_limit", "bridge"}
 SETUP_OPTIONAL_KEYS = {"standard"}
@@ -23,7 +23,11 @@ STANDARD_KEYS = {"local_ack_timeout_us"}
 BRIDGE_KEYS = {"split", "latency", "order", "seed"}
 READ_KEYS = {"va", "length"}
 REPEAT_KEYS = {"count", "stride"}
-LOSS_KEYS = {"response_loss", "seed"}
+LOSS_KEYS = {"response_loss", "seed", "placed_reads"}
+PLACED_POSITIONS = ("first", "middle", "last")
+
+# fewest responses a loss case must lose across its four ports
+LOSS_MINIMUM = 100
 
 # The SDRAM model's limit: never more than one 7.8125 us interval behind.
 REFRESH_INTERVAL_US = 7.8125
@@ -56,10 +60,24 @@ def load_rate_case(path: str) -> dict:
         keys(f"read {number}", read, READ_KEYS, REPEAT_KEYS)
         if ("count" in read) != ("stride" in read):
             raise TestbenchError(f"{path}: read {number}: count and stride go together")
+    if case.get("repeat", 1) not in range(1, 101):
+        raise TestbenchError(f"{path}: repeat must be 1 to 100")
     if ("loss" in case) != ("reference" in case):
         raise TestbenchError(f"{path}: a case with loss needs a reference case, and only it")
     if "loss" in case:
         keys("loss", case["loss"], LOSS_KEYS)
+        placed = case["loss"]["placed_reads"]
+        reads = expand_reads(case)
+        if len(placed) != len(case["setup"]["qps"]):
+            raise TestbenchError(f"{path}: placed_reads needs one READ for each QP")
+        for number in placed:
+            # the READ after it shows the lost last response as a gap
+            if not 0 <= number < len(reads) - 1:
+                raise TestbenchError(f"{path}: placed READ {number} is not followed by another")
+        for qp_index, number in enumerate(placed):
+            _, length = reads[(number + case["setup"]["qps"][qp_index]) % len(reads)]
+            if fr.packet_count(length, fr.MTU) < 3:
+                raise TestbenchError(f"{path}: placed READ {number} has no middle response")
     if "marking" in case:
         keys("marking", case["marking"], MARKING_KEYS)
         if "loss" in case:
@@ -75,7 +93,28 @@ def expand_reads(case: dict):
     for read in case["reads"]:
         for index in range(read.get("count", 1)):
             reads.append((read["va"] + index * read.get("stride", 0), read["length"]))
-    return reads
+    return reads * case.get("repeat", 1)
+
+
+def placed_psns(op) -> dict:
+    """PSN of the first, a middle and the last response of one READ."""
+    return {op.first_psn: "first",
+            fr.psn_add(op.first_psn, op.count // 2): "middle",
+            op.last_psn: "last"}
+
+
+def loss_counts(peer, placed: dict) -> dict:
+    """Losses of one QP by kind, and the placed positions that were never lost."""
+    counts = {"random": 0, "random_due": 0}
+    counts.update({position: 0 for position in PLACED_POSITIONS})
+    for loss in peer.requester.losses:
+        if loss.cause == "due":
+            counts[placed[loss.psn]] += 1
+        else:
+            counts["random"] += 1
+            counts["random_due"] += loss.due
+    counts["kept"] = sorted(placed[psn] for psn in peer.faults.drop_due_psns)
+    return counts
 
 
 async def stop_loss_for_last_read(env, peers):
@@ -127,10 +166,12 @@ async def test_rate_four_ports(dut):
     # traffic, QP q starting at entry q of the list
     reads = expand_reads(case)
     peers = [env.peers[(port, qp)] for port in ports for qp in qps]
+    placed = {}
     if "loss" in case:
         for peer in peers:
             peer.faults.response_loss = case["loss"]["response_loss"]
             peer.requester.random.seed(case["loss"]["seed"] * 1000 + peer.port * 16 + peer.qp)
+            placed[(peer.port, peer.qp)] = {}
     before = {}
     for peer in peers:
         before[(peer.port, peer.qp)] = [await env.qp_register(peer.port, peer.qp, name)
@@ -140,9 +181,13 @@ async def test_rate_four_ports(dut):
     start_ps = now_ps()
     for index in range(len(reads)):
         for port in ports:
-            for qp in qps:
+            for qp_index, qp in enumerate(qps):
                 offset, length = reads[(index + qp) % len(reads)]
-                await env.peers[(port, qp)].read(offset, length)
+                peer = env.peers[(port, qp)]
+                op = await peer.read(offset, length)
+                if "loss" in case and index == case["loss"]["placed_reads"][qp_index]:
+                    placed[(port, qp)] = placed_psns(op)
+                    peer.faults.drop_due_psns.update(placed[(port, qp)])
     if "loss" in case:
         cocotb.start_soon(stop_loss_for_last_read(env, peers))
 
@@ -158,6 +203,7 @@ async def test_rate_four_ports(dut):
         accepted = sum(env.peers[(port, qp)].requester.counters["payload_bytes"] for qp in qps)
         rows.append(port_rate(port, env.phys[port].frames, accepted))
     total_mbps = sum(row.mbps for row in rows)
+    accepted_mbps = sum(row.accepted_mbps for row in rows)
     qp_rows = []
     for peer in peers:
         counters = peer.requester.counters
@@ -176,6 +222,8 @@ async def test_rate_four_ports(dut):
             "reissues": counters["reissues"],
             "requester_timeouts": counters["timeouts"],
         })
+        if "loss" in case:
+            qp_rows[-1]["losses"] = loss_counts(peer, placed[(peer.port, peer.qp)])
 
     # verdict
     problems = []
@@ -200,6 +248,15 @@ async def test_rate_four_ports(dut):
         if "loss" not in case:
             if row.responses != packets:
                 problems.append(f"port {row.port}: {row.responses} responses, expected {packets}")
+    if "loss" in case:
+        for item in qp_rows:
+            if item["losses"]["kept"]:
+                problems.append(f"port {item['port']} QP {item['qp']}: placed READ "
+                                f"{case['loss']['placed_reads'][qps.index(item['qp'])]} kept its "
+                                f"{' and '.join(item['losses']['kept'])} response")
+        lost = sum(item["responses_dropped"] for item in qp_rows)
+        if lost < LOSS_MINIMUM:
+            problems.append(f"four ports: {lost} responses lost, fewer than {LOSS_MINIMUM}")
     port_mark, total_mark = PORT_MARK_MBPS, TOTAL_MARK_MBPS
     if marking:
         port_mark, total_mark = marked_marks(len(qps), marking["cnp_interval_us"])
@@ -232,6 +289,7 @@ async def test_rate_four_ports(dut):
         "reads_per_qp": len(reads), "packets_per_port": packets, "run_us": run_us,
         "refreshes": refreshes, "refresh_minimum": refresh_minimum,
         "ports": [port_rate_dict(row) for row in rows], "total_mbps": total_mbps,
+        "accepted_total_mbps": accepted_mbps,
         "qps": qp_rows, "problems": problems,
     }
     destination = os.environ.get("TB_RATE_RESULT")
@@ -246,8 +304,18 @@ async def test_rate_four_ports(dut):
         lines.append(f"{row.port}  {row.responses}  {row.payload}  {row.window_us:.3f}  "
                      f"{row.mbps:.2f}  {row.line_mbps:.2f}  {row.lost_us:.3f}  "
                      f"{row.accepted_mbps:.2f}  {row.cnps}")
-    lines.append(f"four ports {total_mbps:.2f} Mb/s, refreshes A {refreshes[0]} B {refreshes[1]} "
-                 f"in {run_us:.1f} us")
+    lines.append(f"four ports {total_mbps:.2f} Mb/s, accepted {accepted_mbps:.2f} Mb/s, "
+                 f"refreshes A {refreshes[0]} B {refreshes[1]} in {run_us:.1f} us")
+    if "loss" in case:
+        lines.append("port  random  random due  first  middle  last  lost")
+        for port in ports:
+            counts = [item["losses"] for item in qp_rows if item["port"] == port]
+            total = {key: sum(count[key] for count in counts)
+                     for key in ("random", "random_due") + PLACED_POSITIONS}
+            lost = sum(item["responses_dropped"] for item in qp_rows if item["port"] == port)
+            lines.append(f"{port}  {total['random']}  {total['random_due']}  {total['first']}  "
+                         f"{total['middle']}  {total['last']}  {lost}")
+        lines.append(f"four ports {sum(item['responses_dropped'] for item in qp_rows)} lost")
     for item in qp_rows:
         if item["responses_dropped"] or item["replays"] or item["timeouts"]:
             lines.append(f"port {item['port']} QP {item['qp']}: {item['responses_dropped']} "

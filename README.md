@@ -69,8 +69,8 @@ named by commit.
 | Replay and ordering rules model-checked, standard requester mode included | met (release run): message model 3,261,609 states in 158.5 s, early-NAK run 2,719,614 in 120.2 s, pipeline 491,631 in 53.8 s, progress at two READs in 156.9 s, standard-mode message model 1,639,388 in 81.2 s, standard-mode pipeline with progress 243,857 in 122.3 s; seven planted faults caught, four of them in the standard mode; no counterexample to the rules | `make model`, run records Release 1.2 release run three and `runs/model.md` |
 | Standard RC requester mode in every engine | built to the engine rules (QP_CTRL[1], QP_RESTART); 13 top-level tests (among them the 256-packet READ at window 32 that stalls in the acknowledging mode, S1 across the PSN wrap and S2 as the review gives it), 18 unit tests and four model counterexample cases pass, each top-level test failing on the release 1.1 RTL | Responder engine, Standard requester mode; `make tb-short`, `make unit` |
 | ECN notification point in every engine | built to the specification; a CNP no longer waits for a NAK that is not due (S3: 65.6 us from the marked READ to its CNP against a derived worst case of 140 us, with the NAK 8.3 ms later); 20 top-level ECN tests, among them 16 CNPs between two responses, the 2^32 wrap and the counter limits | Specification, ECN notification point; `make tb-short` |
-| Bit-exact reference model (requester and host) | met: 195 tests, among them the standard requester, which fails on any opcode, length or order fault; trace entries compared field by field with the RTL in `test_trace_compare` | `make refmodel-test`, `make tb-short` |
-| Line rate, 979.4 Mb/s per port and 3.918 Gb/s for four | met (release run): 979.75 Mb/s per port aligned and 979.97 unaligned with four QPs per port and in LFSR completion order, 3,919.00 to 3,919.89 Mb/s in all, refresh on; the same with standard requesters, 979.75 and 979.97 per port; with 2% loss every READ completes and 95.5 to 98.5% of the lossless rate is accepted, in both modes | run record Release 1.2 release run three, `make rate-runs` |
+| Bit-exact reference model (requester and host) | met: 196 tests, among them the standard requester, which fails on any opcode, length or order fault; trace entries compared field by field with the RTL in `test_trace_compare` | `make refmodel-test`, `make tb-short` |
+| Line rate, 979.4 Mb/s per port and 3.918 Gb/s for four | met (release run): 979.75 Mb/s per port aligned and 979.97 unaligned with four QPs per port and in LFSR completion order, 3,919.00 to 3,919.89 Mb/s in all, refresh on; the same with standard requesters, 979.75 and 979.97 per port. With loss, in runs lengthened after the release to 1,024 responses per port: 2% at random and the first, a middle and the last response of one READ of every QP, 123 responses lost over the four ports, every READ completes and 93.5 to 94.8% of the lossless rate is accepted (3,699 Mb/s in all against 3,919.89), in both modes, against an expected 700 Mb/s per port at the least | run records Release 1.2 release run three and Loss rate runs at full length, `make rate-runs` |
 | Payload rate under marking, line rate less the CNPs' link time | met (release run): every READ and ACK marked at the default 50 us, 972.27 Mb/s per port and 3,889.09 Mb/s in all, against 964.0 and 3,856.3 | run record Release 1.2 release run three |
 | SDRAM channel 2.8 Gb/s with refresh | met in the unit test: 3.79 Gb/s (512-byte reads), 3.70 Gb/s (455-byte reads) (fdf4fd1; the unit test passes on every later commit in CI) | `make unit-host` |
 | Self-checking top-level testbench | met: 130 of 130 tests in the short run (release run, coverage build), among them 13 standard-mode, 20 ECN, 13 gap and 21 case-file tests, the load-order READ in the cycle after the reply and each domain reset alone in mid-traffic and in its first cycle | `make tb-short` |
@@ -183,7 +183,7 @@ Each entry is open. Figures name the run that produced them.
     before a re-issue arrives depends on timing the model does not reproduce. The engine unit
     bench lifts the TIMEOUT_US bound to 1 because its timers are short. Two of the eight planted
     faults of the standard-mode unit tests are caught by the RTL's own assertion before the
-    checker sees them. The rate run with 2% response loss loses only 8 responses in its 4.5 ms.
+    checker sees them.
 14. The SDRAM controller takes two register values from the FPGA configuration (its pin reset and
     its flag of a part initialized since configuration), an exception to the coding rule that
     fits a unit that exists on the prototype only.
