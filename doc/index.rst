@@ -19,6 +19,9 @@ Interface description     registers, host port protocol, trace entries,
                           contention outcomes, pins
 Trace file                trace file format, readout, simulation monitor,
                           compare
+Lab bring-up guide        the board brought up with esino-lab, from
+                          configuration to a READ served, load and read
+                          rates
 Unit interfaces           unit boundaries and shared formats
 Pin and bank plan         pins, banks and I/O standards
 I/O timing                timing budgets of the external interfaces

@@ -309,9 +309,11 @@ The sync and memory read commands, the build identity and the clock status are c
 raw protocol level by the top-level module ``test_host_commands``. The top-level module
 ``test_lab`` drives the simulated top level through the lab package exactly as the lab would,
 with only the transport swapped for the simulation transport, and checks every operation by
-reading the device back. The package's own tests in ``lab/tests`` run under pytest in CI, and
-one of them compares the package's register table with the register tables of the interface
-description. The device calls of the FT232H transport need a board and are not run.
+reading the device back. ``test_lab_guide`` runs the commands of the lab bring-up guide in its
+order through the command's entry point and compares what they print with the guide. The package's
+own tests in ``lab/tests`` run under pytest in CI, and one of them compares the package's register
+table with the register tables of the interface description. The device calls of the FT232H
+transport need a board and are not run.
 
 ======================================================  =========================================
 Rule                                                    Test
@@ -340,6 +342,8 @@ core and usb_clk reset during a pipelined QP setup      test_lab_core_reset_duri
 bad input refused, the device left as it was            test_lab_bad_input
 memory load rate over the host port                     test_lab_load_rate
 connection parameters file                              test_lab_connection_file
+lab bring-up guide, every command and its output, and   test_lab_guide
+the load time against the guide's derivation
 frame codec, escapes, reply parsing                     lab/tests: test_protocol.py
 register table against the interface description,       lab/tests: test_registers.py
 and a planted mismatch refused

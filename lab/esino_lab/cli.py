@@ -278,12 +278,16 @@ def parser() -> argparse.ArgumentParser:
     return top
 
 
-def main(argv: Optional[List[str]] = None) -> int:
+def main(argv: Optional[List[str]] = None, transport=None) -> int:
+    """Runs one command. A transport given here replaces the FT232H, as in a simulation."""
     arguments = parser().parse_args(argv)
     if arguments.function is trace_compare:
         return trace_compare(arguments)
     try:
-        device = _open(arguments)
+        if transport is None:
+            device = _open(arguments)
+        else:
+            device = Device(HostPort(transport, timeout=arguments.timeout))
     except Exception as failure:
         print(f"esino-lab: cannot open {arguments.url}: {failure}", file=sys.stderr)
         return 2
