@@ -386,18 +386,17 @@ Between windows the stream therefore pauses for one USB round trip, about 0.25 m
 up to the FT232H's latency timer of 1 ms (A) more when the replies do not fill a USB packet. A
 window takes 7.08 ms at 29.5 MB/s, and the pauses bring the rate to 25.1 to 28.5 MB/s.
 
-The package frames every command in Python before it sends a window. ``python3 -m timeit``
-timed ``protocol.encode_command`` of a 1,024-byte load at 0.14 to 0.27 ms on the loaded build
-machine that ran the guide test, in five runs. Framing 204 commands then takes 29 to 55 ms per
-window, and on such a PC the load runs at 3.3 to 5.8 MB/s. The PC, not the FPGA, sets the rate
-there.
+The package frames a whole window in Python before it sends it. ``python3 -m timeit`` timed
+``protocol.encode_command`` of a 1,024-byte load at 7.7 us on the build machine, so framing 204
+commands takes 1.6 ms per window. The package does not overlap it with the transfer, and the rate
+falls to 21.1 to 23.4 MB/s.
 
 ============================================  ==================  ============
 Load of both 64 MB channels (134,217,728 B)   Payload rate        Time
 ============================================  ==================  ============
 FPGA alone, one unbroken stream               29.5 MB/s           4.5 s
 with the pauses between windows               25.1 to 28.5 MB/s   4.7 to 5.4 s
-with the package's framing, build machine     3.3 to 5.8 MB/s     23 to 41 s
+with the package's framing, build machine     21.1 to 23.4 MB/s   5.7 to 6.4 s
 ============================================  ==================  ============
 
 The guide test measures the load of the Host memory step in simulated time, from the call of the
