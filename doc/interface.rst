@@ -313,7 +313,9 @@ A beat that waits in the crossbar for room in a full request FIFO holds the repl
 command asks for ``count`` entries from ``first``, with count at least 1 and first + count at
 most 4,096. A trace reply carries entries as 9 bytes each, bit 71 first. An unknown opcode, or a
 load, trace or memory read command outside its limits, gets status 0x02, and the bytes after it
-are discarded up to the next 0x7E.
+are discarded up to the next 0x7E. A load beat at or above 0x0800_0000 is posted like any
+other and dropped by its bridge, as a root complex drops a posted write outside memory, so such a
+load is still answered with status 0x00. The lab package refuses it before sending it.
 
 The host port runs one command at a time. It takes no byte of the next command until it has
 issued the last byte of the current reply, which for a trace command is the last byte of its last

@@ -11,3 +11,12 @@ public_flat_rd -module "engine_ecn" -var "count_clear"
 public_flat_rd -module "resp_engine" -var "reg_valid"
 public_flat_rd -module "resp_engine" -var "step"
 public_flat_rd -module "resp_engine" -var "kind"
+
+// Register bus accesses that the lab tests follow across a reset
+public_flat_rd -module "rdma_core" -var "bus_valid"
+public_flat_rd -module "rdma_core" -var "bus_write"
+public_flat_rd -module "rdma_core" -var "bus_address"
+public_flat_rd -module "rdma_core" -var "bus_write_data"
+
+// PHY register files that the lab tests preset and read back without MDIO frames
+public_flat_rw -module "tb_rgmii_phy" -var "mdio_regs"
