@@ -16,7 +16,8 @@ include $(sort $(wildcard mk/*.mk))
 # run side by side. Synthesis and the top-level testbench take longest, so the chains after --nice
 # yield the cores to them.
 .PHONY: ci
-CI_STEPS := synth,pack tb-short,refused-beat-planted --nice unit mutants lint,refmodel-test,lab-test,docs-check,pincheck,timing-judge-test
+CI_STEPS := synth,pack tb-short,refused-beat-planted --nice unit mutants \
+	lint,refmodel-test,lab-test,docs-check,pincheck,timing-judge-test,identity-check
 
 # unit tests of every area
 .PHONY: unit
@@ -34,3 +35,4 @@ ooc-all: ooc-engine ooc-mac ooc-host ooc-hostport ooc-trace
 full: model pincheck pnr-seeds rate-runs coverage netlist-smoke four-state four-state-planted ooc-all \
       refused-beat-planted
 	$(MAKE) --no-print-directory bitstream
+	$(MAKE) --no-print-directory identity-check IDENTITY_DESIGN=full

@@ -90,7 +90,7 @@ usb_clk reset level                      usb_clk, core     prim_sync            
 MDIO input                               pin, core         prim_sync, four bits         pin      1
 reset button                             pin, core         prim_sync                    pin      1
 PLL lock                                 PLL, core         prim_reset_sync              reset    1
-PLL lock status (CLOCK_STATUS[0])        PLL, core         prim_sync in rdma_core       pin      1
+PLL lock status (CLOCK_STATUS)           PLL, core         prim_sync                    level    1
 domain reset requests                    core, others      prim_reset_sync of each      reset    17
                                                            port's and channel's clk125
                                                            units and SDRAM controller,

@@ -38,7 +38,8 @@ Reset and clocks
 * Only the domain clocks of the clocks chapter clock flip-flops. Gates and dividers are
   ``prim_clock_gate`` and ``prim_clock_div``, which give enables, and every crossing between two
   clocks is a ``prim_`` synchronizer or FIFO.
-* Memories are ``prim_ram_sdp`` or ``prim_ram_dc``, so the ASIC build can swap in its SRAMs.
+* Memories are ``prim_ram_sdp``, ``prim_ram_dc`` or ``prim_rom``, so the ASIC build can swap in its
+  SRAMs and ROMs.
 
 Constructs
 ----------
@@ -62,6 +63,7 @@ Construct                                         Rejected by   Use instead
 ``'{qp: x}``, ``'{default: '0}``                  Icarus        positional patterns, ``'0``, or
                                                                 field assignments
 ``priority if``                                   Icarus        plain ``if``
+``parameter string`` passed on by an override     Icarus        an untyped ``parameter``
 ``break``, ``continue`` in ``always_comb``        Icarus        a found flag in the loop condition
 ``assert property``                               Icarus        only inside an ``ifdef VERILATOR``
 ``final`` blocks                                  project rule  checks in the testbench

@@ -94,6 +94,11 @@ Module                              Ports and behaviour
                                     ``read_clear`` zeroes the read word in place of a read and
                                     maps onto the block RAM's output reset.
 ``prim_ram_dc #(WIDTH, DEPTH)``     Dual clock, one write and one read port, for FIFOs.
+``prim_rom``                        ``#(WIDTH, DEPTH, CONTENT)``: ``clk, address, read_data``.
+                                    Registered read of words loaded from the ``$readmemh`` file
+                                    ``CONTENT``. Without a file every word reads zero. With one,
+                                    every word must be addressable, and synthesis maps it to block
+                                    RAM (one DP16KD for 512 x 32).
 ``prim_fifo_sync #(WIDTH,DEPTH)``   ``clk, rst, in_valid, in_ready, in_data, out_valid, out_ready,
                                     out_data, level``.
 ``prim_fifo_async``                 ``#(WIDTH, DEPTH, LUTRAM)``: ``wr_clk, wr_rst, in_valid,
@@ -272,6 +277,26 @@ Window (byte address)        Unit
 0x0010_0000 + 0x1_0000 n    engine n
 0x0020_0000 - 0x0020_0FFF   trace capture
 ==========================  ===========================================
+
+The build identity registers of ``global_regs`` come from a 512 x 32 ``prim_rom`` addressed by the
+word address (bus address bits [10:2]) exclusive-ored with 0x10, so ROM word n answers at
+0x040 + 4n. A read of
+them is answered a cycle later than the other global registers, from the same read multiplexer,
+because the bus holds the address until the answer. The ROM has no content file in the ASIC build
+and in simulation, so its registers read zero there. CLOCK_STATUS takes the PLL lock through a
+``prim_sync`` in ``global_regs`` and the receive clock presence from the clock monitor, which is
+already on core_clk.
+
+The FPGA flow synthesizes the ROM with a placeholder of random words from a fixed seed
+(``ecpbram -g -s 1``, generated in the build folder), and ``make synth`` checks that the netlist
+holds it in exactly one DP16KD. After routing, ``fpga/build_identity.py``
+writes the identity of the checkout's HEAD commit (the SHA-1, whether ``git status`` shows any
+change, and the commit time), ``ecpbram`` replaces the placeholder with it in the committed seed's
+routed configuration, and ``fpga/identity_check.py`` reads the patched block back before
+``ecppack``. Only this step reads git, so netlist and placement are the same for every commit. A
+tree without git history or without a commit fails the step with a message, rather than giving
+an image without identity. ecpbram itself reports no error when the placeholder matches no block,
+which is why the patched configuration is read back.
 
 ``mdio_master`` (core): the PHY management master, instantiated in ``global_regs``, which holds
 MDIO_COMMAND and refuses a new command while a frame runs. It sends one clause 22 frame at a time

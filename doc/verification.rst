@@ -385,6 +385,18 @@ crossing-check-test    ``fpga/crossing_check.py`` as a post-route script on a sm
                        across the clocks and two registers merged ahead of a synchronizer is
                        refused for both, and the plain report judged at a hundredth of its
                        bounds is refused for a pointer bound and a skew
+identity-check         the build identity step on a reduced design (``global_regs`` behind the
+                       PLL, ``tests/unit/hostport/identity_top.sv``), synthesized, placed and
+                       routed with the flow's settings. The ROM must be one block RAM holding
+                       the placeholder, and the crossing report must hold the PLL lock status
+                       synchronizer. Two identities (this checkout and a scratch repository
+                       with an uncommitted change) are patched into the one routed
+                       configuration. The patched configurations must differ from it and from
+                       each other only in the ROM's initialization lines, and both bitstreams,
+                       unpacked, must read the words that git reports. A from-file of another
+                       seed, a placeholder that matches no block, a checkout without history
+                       and a repository without a commit are each refused. ``make full`` runs
+                       the same check on the committed seed's routed rdma_top.
 docs-check             docutils on every document, run record and ``tests/*/README.rst``
 mutants                CI fails on each planted bug, one of them in constraints or flow settings
 =====================  ========================================================================

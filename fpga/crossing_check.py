@@ -68,6 +68,8 @@ CROSSINGS = [
      "prim_sync.sv", None, "data", "pin", 1),
     ("PLL lock", "reset", r"(?P<instance>(?:.+\.)?lock_reset_sync)\.chain\[",
      "prim_reset_sync.sv", None, "reset", "pll", 1),
+    ("PLL lock status", "level", r"(?P<instance>(?:.+\.)?pll_lock_sync)\.chain\[",
+     "prim_sync.sv", None, "data", "pll", 1),
     ("domain reset request", "reset",
      r"(?P<instance>(?:.+\.)?(?:core|clk125|sdram|usb|rxc|monitor)_reset_sync)\.chain\[",
      "prim_reset_sync.sv", None, "reset", "register pin", 17),

@@ -124,7 +124,8 @@ ooc-hostport:
 	$(call ooc_unit,usb_fifo_if,$(HOSTPORT_FILES),80)
 	$(call ooc_unit,host_port,$(HOSTPORT_FILES),67)
 	$(call ooc_unit,reg_bus,$(HOSTPORT_FILES),67)
-	$(call ooc_unit,global_regs,$(HOSTPORT_FILES),67)
+	$(IDENTITY_GENERATE) $(HOSTPORT_BUILD)/ooc/identity_placeholder.hex
+	$(call ooc_unit,global_regs,$(HOSTPORT_FILES) -G IDENTITY_FILE=\"$(HOSTPORT_BUILD)/ooc/identity_placeholder.hex\",67)
 
 # The static placer does not converge on trace_capture alone. Half of its sixteen block RAMs
 # stay on top of each other, so the overlap sticks at 50% and the density penalty grows by one

@@ -44,8 +44,28 @@ pnr-seeds:
 	-$(MAKE) --no-print-directory -k $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(PNR_BUILD)/seed-$(seed)/summary.json)
 	python3 fpga/seed_table.py --committed $(PNR_SEED) $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(PNR_BUILD)/seed-$(seed))
 
-$(PNR_BUILD)/rdma_top.bit: $(PNR_BUILD)/seed-$(PNR_SEED)/summary.json
-	ecppack --compress $(PNR_BUILD)/seed-$(PNR_SEED)/rdma_top.config $@
+# Build identity. This is the only stage that reads git: ecpbram puts the commit's identity in
+# place of the ROM's placeholder words in the routed configuration, so netlist and placement never
+# depend on the commit. ecpbram passes a placeholder that matches no block without a word, so the
+# patched configuration is read back before it is packed.
+$(PNR_BUILD)/identity.hex: FORCE
+	python3 fpga/build_identity.py --repo . --out $@
+
+$(PNR_BUILD)/seed-%/identity.stamp: $(PNR_BUILD)/seed-%/nextpnr.log $(PNR_BUILD)/identity.hex \
+		$(PNR_BUILD)/identity_placeholder.hex FORCE
+	$(call content_stamp,echo ecpbram,$(@D)/rdma_top.config $(PNR_BUILD)/identity_placeholder.hex $(PNR_BUILD)/identity.hex fpga/identity_check.py)
+
+$(PNR_BUILD)/seed-%/rdma_top_identity.config: $(PNR_BUILD)/seed-%/identity.stamp
+	rm -f $@
+	ecpbram -i $(@D)/rdma_top.config -o $@.new -f $(PNR_BUILD)/identity_placeholder.hex \
+		-t $(PNR_BUILD)/identity.hex
+	python3 fpga/identity_check.py --placeholder $(PNR_BUILD)/identity_placeholder.hex \
+		--routed $(@D)/rdma_top.config --patched $@.new $(PNR_BUILD)/identity.hex
+	mv $@.new $@
+
+$(PNR_BUILD)/rdma_top.bit: $(PNR_BUILD)/seed-$(PNR_SEED)/summary.json \
+		$(PNR_BUILD)/seed-$(PNR_SEED)/rdma_top_identity.config
+	ecppack --compress $(PNR_BUILD)/seed-$(PNR_SEED)/rdma_top_identity.config $@
 
 bitstream: $(PNR_BUILD)/rdma_top.bit
 
@@ -75,7 +95,8 @@ ooc-%: $(OOC_BUILD)/%/nextpnr.log
 ooc-engine:
 	$(MAKE) --no-print-directory ooc-resp_engine OOC_MHZ=67
 
-.PRECIOUS: $(PNR_BUILD)/seed-%/pnr.stamp $(PNR_BUILD)/seed-%/nextpnr.log $(OOC_BUILD)/%/stamp $(OOC_BUILD)/%/nextpnr.log
+.PRECIOUS: $(PNR_BUILD)/seed-%/pnr.stamp $(PNR_BUILD)/seed-%/nextpnr.log $(OOC_BUILD)/%/stamp $(OOC_BUILD)/%/nextpnr.log \
+	$(PNR_BUILD)/seed-%/identity.stamp $(PNR_BUILD)/seed-%/rdma_top_identity.config
 
 # The timing judge on edited copies of a short routed log and of a crossing report and on a
 # missing crossing report, which it must refuse, and on the unedited pair, which it must pass.

@@ -21,8 +21,19 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-$(TOP_BUILD)/synth.stamp: FORCE
-	$(call content_stamp,yosys -V,fpga/synth.ys $(SYNTH_SOURCES))
+# Placeholder content of the build identity ROM: random words from a fixed seed, so that
+# ecpbram finds the ROM's block, and only that block, in the routed configuration. The commit's
+# identity replaces them after routing (mk/pnr.mk).
+IDENTITY_SEED        := 1
+IDENTITY_GENERATE     = ecpbram -s $(IDENTITY_SEED) -w 32 -d 512 -g
+IDENTITY_PLACEHOLDER := $(TOP_BUILD)/identity_placeholder.hex
+
+$(IDENTITY_PLACEHOLDER): FORCE
+	@mkdir -p $(@D)
+	$(IDENTITY_GENERATE) $@
+
+$(TOP_BUILD)/synth.stamp: $(IDENTITY_PLACEHOLDER) FORCE
+	$(call content_stamp,yosys -V,fpga/synth.ys $(SYNTH_SOURCES) $(IDENTITY_PLACEHOLDER))
 
 $(TOP_BUILD)/rdma_top.json: $(TOP_BUILD)/synth.stamp
 	printf '%s\n' $(SYNTH_SOURCES) > $(TOP_BUILD)/rtl.f
@@ -32,6 +43,7 @@ $(TOP_BUILD)/rdma_top.json: $(TOP_BUILD)/synth.stamp
 .PHONY: synth
 synth: $(TOP_BUILD)/rdma_top.json
 	python3 fpga/report_synth.py --synth $(TOP_BUILD)/synth_stat.json
+	python3 fpga/identity_check.py --netlist $(TOP_BUILD)/rdma_top.json --placeholder $(IDENTITY_PLACEHOLDER)
 
 $(TOP_BUILD)/pack.stamp: $(TOP_BUILD)/rdma_top.json FORCE
 	$(call content_stamp,nextpnr-ecp5 --version,$(TOP_BUILD)/rdma_top.json $(LPF_FILES))

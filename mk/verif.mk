@@ -87,6 +87,7 @@ NETLIST_VERILATOR_FLAGS := --cc --exe --build -j 0 --vpi --timing --timescale 1n
 netlist-synth:
 	rm -rf $(NETLIST_BUILD) && mkdir -p $(NETLIST_BUILD)
 	printf '%s\n' $(SYNTH_SOURCES) > $(NETLIST_BUILD)/rtl.f
+	$(IDENTITY_GENERATE) $(NETLIST_BUILD)/identity_placeholder.hex
 	sed 's#build/top/#$(NETLIST_BUILD)/#g' fpga/synth.ys > $(NETLIST_BUILD)/synth.ys
 	echo "write_verilog -noattr $(NETLIST_BUILD)/rdma_top_netlist.v" >> $(NETLIST_BUILD)/synth.ys
 	yosys -q -l $(NETLIST_BUILD)/synth.log -s $(NETLIST_BUILD)/synth.ys

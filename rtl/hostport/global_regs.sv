@@ -1,6 +1,9 @@
-// Global register window: identity, cycle counter, bridge settings, crossbar status and the MDIO
-// master
-module global_regs (
+// Global register window: identity, build identity, clock status, cycle counter, bridge settings,
+// crossbar status and the MDIO master
+module global_regs #(
+  // $readmemh file of the build identity ROM, none in the ASIC build and in simulation
+  parameter IDENTITY_FILE = ""
+) (
   input  logic             clk,
   input  logic             rst,
 
@@ -25,6 +28,11 @@ module global_regs (
   input  logic [1:0]       bridge_reset,
   input  logic             usb_reset,
 
+  // clock status: the PLL lock straight from the clock generator, receive clock presence
+  // already on clk
+  input  logic             pll_locked,
+  input  logic [3:0]       rx_clock_present,
+
   // completion beats that each bridge's completion FIFO refused during a flush
   input  logic [1:0][15:0] completion_refused,
 
@@ -44,7 +52,7 @@ module global_regs (
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h5244_4D41;
-  localparam logic [15:0] VERSION_VALUE = 16'h0004;
+  localparam logic [15:0] VERSION_VALUE = 16'h0005;
 
   // cycle counter
   logic [47:0] cycle_count;
@@ -101,6 +109,31 @@ module global_regs (
     end
   end
 
+  // PLL lock
+  logic pll_locked_synced;
+
+  prim_sync #(.WIDTH(1)) pll_lock_sync (
+    .clk(clk), .rst(rst), .d(pll_locked), .q(pll_locked_synced)
+  );
+
+  // build identity ROM
+  // Word n answers at 0x040 + 4n. The ROM is a whole block deep, because ecpbram finds the block
+  // by 512-word columns of its placeholder content. Its registered read makes these reads answer
+  // a cycle later than the other registers, from the read mux again, which relies on the bus
+  // holding the address until the answer.
+  logic        identity_selected;
+  logic        identity_read;
+  logic [8:0]  identity_address;
+  logic [31:0] identity_word;
+
+  assign identity_selected = reg_address[15:5] == 11'h002 && reg_address[4:2] != 3'd7 &&
+                             reg_address[1:0] == 2'b00;
+  assign identity_address  = reg_address[10:2] ^ 9'h010;
+
+  prim_rom #(.WIDTH(32), .DEPTH(512), .CONTENT(IDENTITY_FILE)) identity_rom (
+    .clk(clk), .address(identity_address), .read_data(identity_word)
+  );
+
   // MDIO master, which refuses a new command while a frame runs
   logic [28:0] mdio_command;
   logic        mdio_start;
@@ -148,6 +181,7 @@ module global_regs (
       16'h008: read_value = scratch;
       16'h00C: read_value = cycle_count[31:0];
       16'h010: read_value = {16'h0, cycle_high};
+      16'h014: read_value = {24'h0, rx_clock_present, 3'h0, pll_locked_synced};
       16'h100: read_value = {30'h0, split_a};
       16'h104: read_value = {16'h0, latency_a};
       16'h108: read_value = {31'h0, order_a};
@@ -162,13 +196,17 @@ module global_regs (
       16'h208: read_value = gen_dropped_count;
       16'h20C: read_value = {16'h0, usb_resets, clk125_resets};
       16'h210: read_value = {completion_refused[1], completion_refused[0]};
-      default: decoded = 1'b0;
+      default: begin
+        decoded    = identity_selected;
+        read_value = identity_word;
+      end
     endcase
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       reg_ready           <= 1'b0;
+      identity_read       <= 1'b0;
       reg_error           <= 1'b0;
       reg_read_data       <= '0;
       cycle_high          <= '0;
@@ -193,10 +231,12 @@ module global_regs (
       mdio_command        <= '0;
       mdio_start          <= 1'b0;
     end else begin
-      reg_ready     <= reg_valid;
+      identity_read <= read_access && identity_selected;
+      reg_ready     <= (reg_valid && !(read_access && identity_selected)) || identity_read;
       reg_error     <= (reg_valid && !decoded && !mdio_decoded) || mdio_refused;
       mdio_start    <= write_access && reg_address == 16'h300 && !mdio_refused;
-      reg_read_data <= !read_access ? '0 : mdio_decoded ? mdio_value : decoded ? read_value : '0;
+      reg_read_data <= !(read_access || identity_read) ? '0 : mdio_decoded ? mdio_value :
+                       decoded ? read_value : '0;
 
       // crossbar counters live in the crossbar, a write clears them
       failed_clear      <= write_access && reg_address == 16'h204;

@@ -4,7 +4,10 @@
 // to the packetizers, which write the transmit FIFOs. The host port masters the register bus.
 module rdma_core
   import rdma_pkg::*;
-(
+#(
+  // $readmemh file of the build identity ROM, none in the ASIC build
+  parameter IDENTITY_FILE = ""
+) (
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        power_on_rst,
@@ -22,6 +25,9 @@ module rdma_core
   input  logic [NUM_PORTS-1:0]        rx_clock_present,
   input  logic [NUM_PORTS-1:0]        inband_link_up,
   output logic [NUM_PORTS-1:0]        link_usable,
+
+  // PLL lock of the clock generator, asynchronous
+  input  logic                        pll_locked,
 
   // host-memory bridges, channel A on index 0
   output logic [1:0]                  channel_request_valid,
@@ -352,7 +358,7 @@ module rdma_core
     .trace_error          (trace_error)
   );
 
-  global_regs globals (
+  global_regs #(.IDENTITY_FILE(IDENTITY_FILE)) globals (
     .clk                 (clk),
     .rst                 (rst),
     .reg_valid           (global_valid),
@@ -370,6 +376,8 @@ module rdma_core
     .bridge_reset        (bridge_reset),
     .completion_refused  (completion_refused),
     .usb_reset           (usb_reset_seen),
+    .pll_locked          (pll_locked),
+    .rx_clock_present    (rx_clock_present),
     .outstanding_a       (outstanding_a),
     .outstanding_b       (outstanding_b),
     .failed_count        (failed_count),

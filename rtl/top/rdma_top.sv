@@ -5,7 +5,10 @@
 // clock-crossing FIFO or a synchronizer.
 module rdma_top
   import rdma_pkg::*;
-(
+#(
+  // placeholder content of the build identity ROM, which the flow replaces after routing
+  parameter IDENTITY_FILE = ""
+) (
   input  logic        osc_25m,
   input  logic        reset_button_n,
   output logic [3:0]  led,
@@ -146,7 +149,7 @@ module rdma_top
   logic [NUM_PORTS-1:0]    mdio_oe_n;
   logic [NUM_PORTS-1:0]    mdio_in;
 
-  rdma_core core (
+  rdma_core #(.IDENTITY_FILE(IDENTITY_FILE)) core (
     .clk                      (core_clk),
     .rst                      (core_rst),
     .power_on_rst             (core_power_on_rst),
@@ -160,6 +163,7 @@ module rdma_top
     .rx_clock_present         (rx_clock_present),
     .inband_link_up           (inband_link_up),
     .link_usable              (link_usable),
+    .pll_locked               (pll_locked),
     .channel_request_valid    (channel_request_valid),
     .channel_request_ready    (channel_request_ready),
     .channel_request          (channel_request),

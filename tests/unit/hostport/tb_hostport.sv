@@ -115,7 +115,8 @@ module tb_hostport;
     .reg_address(bus_address[15:0]), .reg_write_data(bus_write_data), .reg_ready(global_ready),
     .reg_read_data(global_read_data), .reg_error(global_error),
     .bridge_split, .bridge_latency, .bridge_order, .bridge_seed, .bridge_apply_toggle,
-    .bridge_reset, .usb_reset(usb_reset_seen), .outstanding_a, .outstanding_b,
+    .bridge_reset, .usb_reset(usb_reset_seen), .pll_locked(1'b1), .rx_clock_present(4'b0101),
+    .outstanding_a, .outstanding_b,
     .failed_count, .failed_clear, .gen_dropped_count, .gen_dropped_clear,
     .mdc, .mdio_out, .mdio_oe_n, .mdio_in(4'hF)
   );

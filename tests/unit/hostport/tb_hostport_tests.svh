@@ -6,7 +6,7 @@ task automatic test_registers;
 
   // identity and scratch, with start and escape codes in tag and data
   expect_read(8'h11, 32'h0000_0000, 32'h5244_4D41);
-  expect_read(8'h12, 32'h0000_0004, 32'h0000_0004);
+  expect_read(8'h12, 32'h0000_0004, 32'h0000_0005);
   expect_write(8'h7E, 32'h0000_0008, 32'h7E7D_207E);
   expect_read(8'h7D, 32'h0000_0008, 32'h7E7D_207E);
 
@@ -112,7 +112,7 @@ task automatic test_load;
 
   // a frame cut short by a new start code gets no reply
   send({8'h01, 8'h45, 8'h00});
-  expect_read(8'h46, 32'h0000_0004, 32'h4);
+  expect_read(8'h46, 32'h0000_0004, 32'h5);
 endtask
 
 task automatic test_trace;
@@ -204,7 +204,7 @@ task automatic test_usb_reset;
   repeat (20) @(posedge core_clk);
   usb_rst_raw = 1'b0;
   synchronize(8'h67);
-  expect_read(8'h64, 32'h0000_0004, 32'h4);
+  expect_read(8'h64, 32'h0000_0004, 32'h5);
   repeat (400) @(posedge core_clk);
   if (chip.from_fpga.size() != 0) fail("reply for a command from before the usb reset");
 endtask

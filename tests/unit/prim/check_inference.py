@@ -7,7 +7,8 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 
-# cells expected per top
+# cells expected per top. The ROM with content must stay one block RAM with no logic, so that the
+# FPGA flow can patch it, and without content it reads zero and must vanish.
 EXPECTED = {
     "infer_ram_512x36": {"DP16KD": 1, "TRELLIS_DPR16X4": 0},
     "infer_ram_512x64": {"DP16KD": 2, "TRELLIS_DPR16X4": 0},
@@ -15,22 +16,30 @@ EXPECTED = {
     "infer_ram_64x12_block": {"DP16KD": 1, "TRELLIS_DPR16X4": 0},
     "infer_fifo_512x36": {"DP16KD": 1, "TRELLIS_DPR16X4": 0},
     "infer_fifo_16x108": {"DP16KD": 0, "TRELLIS_DPR16X4": 27},
+    "infer_rom_512x32": {"DP16KD": 1, "TRELLIS_DPR16X4": 0, "LUT4": 0, "TRELLIS_FF": 0},
+    "infer_rom_512x32_empty": {"DP16KD": 0, "TRELLIS_DPR16X4": 0, "LUT4": 0, "TRELLIS_FF": 0},
 }
 
 
-def cell_counts(top, sources, work):
-    script = f"read_slang {' '.join(sources)} --top {top}; synth_ecp5 -nowidelut -top {top}; stat"
-    log = os.path.join(work, f"{top}.log")
+def cell_counts(name, sources, work):
+    top = name.removesuffix("_empty")
+    options = ""
+    if name == "infer_rom_512x32":
+        content = os.path.join(work, "rom_content.hex")
+        subprocess.run(["ecpbram", "-g", content, "-s", "1", "-w", "32", "-d", "512"], check=True)
+        options = f' -G CONTENT="{content}"'
+    script = f"read_slang {' '.join(sources)} --top {top}{options}; synth_ecp5 -nowidelut -top {top}; stat"
+    log = os.path.join(work, f"{name}.log")
     with open(log, "w") as handle:
         result = subprocess.run(["yosys", "-p", script], stdout=handle, stderr=subprocess.STDOUT,
                                 env=dict(os.environ, TMPDIR="/tmp"))
     if result.returncode != 0:
-        sys.exit(f"{top}: yosys failed, see {log}")
+        sys.exit(f"{name}: yosys failed, see {log}")
     text = open(log).read()
     section = text[text.rindex("Printing statistics"):]
-    counts = {name: int(number) for number, name in re.findall(r"^\s+(\d+)\s+(\w+)$", section, re.M)}
-    if "TRELLIS_FF" not in counts and "LUT4" not in counts:
-        sys.exit(f"{top}: no cell table in the statistics, see {log}")
+    counts = {cell: int(number) for number, cell in re.findall(r"^\s+(\d+)\s+(\w+)$", section, re.M)}
+    if "wires" not in counts:
+        sys.exit(f"{name}: no statistics, see {log}")
     return counts
 
 

@@ -60,3 +60,13 @@ module infer_fifo_16x108 (
 );
   prim_fifo_async #(.WIDTH(108), .DEPTH(16), .LUTRAM(1'b1)) fifo (.*);
 endmodule
+
+module infer_rom_512x32 #(
+  parameter CONTENT = ""
+) (
+  input  logic        clk,
+  input  logic [8:0]  address,
+  output logic [31:0] read_data
+);
+  prim_rom #(.WIDTH(32), .DEPTH(512), .CONTENT(CONTENT)) rom (.*);
+endmodule

@@ -1,4 +1,4 @@
-// Self-checking testbench of the synchronizers, clock wrappers, RAMs and the single-clock FIFO
+// Self-checking testbench of the synchronizers, clock wrappers, RAMs, ROMs and the single-clock FIFO
 `timescale 1ns / 1ps
 module tb_prim_basic;
 
@@ -70,6 +70,13 @@ module tb_prim_basic;
   prim_ram_dc #(.WIDTH(20), .DEPTH(16), .LUTRAM(1'b1)) ram_dc (
     .wr_clk(slow_clk), .write_enable(dc_we), .write_address(dc_wa), .write_data(dc_wd),
     .rd_clk(clk), .read_enable(dc_re), .read_address(dc_ra), .read_data(dc_rd));
+
+  // ROMs without content and from a file
+  logic [2:0]  rom_address;
+  logic [15:0] rom_zero_data, rom_file_data;
+  prim_rom #(.WIDTH(16), .DEPTH(8)) rom_zero (.clk, .address(rom_address), .read_data(rom_zero_data));
+  prim_rom #(.WIDTH(16), .DEPTH(8), .CONTENT("tests/cases/prim/rom_words.hex")) rom_file (
+    .clk, .address(rom_address), .read_data(rom_file_data));
 
   // single-clock FIFO
   logic        fifo_in_valid, fifo_in_ready, fifo_out_valid, fifo_out_ready;
@@ -196,6 +203,22 @@ module tb_prim_basic;
     end
   end
 
+  // ROM reads, the word of the previous cycle's address
+  logic [2:0] rom_read_address;
+  int         rom_reads = 0;
+  always @(posedge clk) begin
+    if (!rst) begin
+      rom_address      <= 3'($urandom);
+      rom_read_address <= rom_address;
+      if (rom_reads >= 2) begin
+        if (rom_file_data !== {1'b0, rom_read_address, 4'hC, 1'b1, ~rom_read_address, 4'h5})
+          fail($sformatf("rom_file word %0d read %h", rom_read_address, rom_file_data));
+        if (rom_zero_data !== 16'h0) fail($sformatf("rom_zero word %0d read %h", rom_read_address, rom_zero_data));
+      end
+      rom_reads <= rom_reads + 1;
+    end
+  end
+
   // FIFO traffic against a queue
   logic [15:0] fifo_queue [$];
   logic [15:0] fifo_next = 0;
@@ -252,6 +275,7 @@ module tb_prim_basic;
     if (down_seen != down_sent && down_seen != down_sent - 1)
       fail($sformatf("pulse_down sent %0d seen %0d", down_sent, down_seen));
     if (fifo_delivered < 1000) fail("fifo moved too few words");
+    if (rom_reads < 1000) fail("too few ROM reads");
     $display("divider ticks %0d %0d %0d, pulses up %0d/%0d down %0d/%0d, fifo words %0d",
              ticks_50, ticks_3, ticks_1, up_seen, up_sent, down_seen, down_sent, fifo_delivered);
     if (errors == 0) $display("PASS");

@@ -29,7 +29,7 @@ The test command, which continuous integration runs through `.ci/run`:
 
 It lints, runs the reference model's tests and the lab package's tests (its register table
 against the interface description and an install into a fresh environment included), checks
-the documents, the pin plan and the timing judge, runs every unit testbench, the short
+the documents, the pin plan, the timing judge and the build identity step, runs every unit testbench, the short
 top-level testbench and the planted-bug check, and synthesizes and packs the whole design for
 the LFE5U-85F beside the tests. The steps run as chains side by side, and the run closes with a
 line `ci: N passed, N failed`. From a fresh clone with an empty HOME it passed 11 of 11 steps
@@ -43,10 +43,12 @@ It runs the protocol models, the pin check, place and route on four seeds (with 
 check after routing), the full-length rate runs, line coverage, the netlist smoke test, the
 four-state run and its planted fault, the bitstream and every unit out of context. The release
 figures below come from one `make -j4 full` in a clean clone, which took 43 min 51 s. The
-bitstream comes from the committed seed's run and is built only if that run passes. To find the
+bitstream comes from the committed seed's run and is built only if that run passes. It carries
+the identity of the checkout's commit, which is patched into a block RAM after routing, so the
+bitstream step fails in a tree without git history. To find the
 source lines behind a failing path, run `fpga/path_sources.py` on a seed's log and the netlist.
 
-Tools: Yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog 13 and
+Tools: Yosys with `read_slang`, nextpnr-ecp5, ecppack, ecpbram, ecpunpack, git, Verilator 5, Icarus Verilog 13 and
 Python 3.11 come with the machine. `.ci/run` installs the Python packages of
 `requirements-test.txt` (cocotb, pytest, docutils) and `rumur` is installed from Debian for
 `make model`.
