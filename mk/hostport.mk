@@ -35,6 +35,9 @@ lint-hostport:
 	  > $(HOSTPORT_BUILD)/slang.log 2>&1 || { cat $(HOSTPORT_BUILD)/slang.log; exit 1; }
 	@echo "lint-hostport: clean"
 
+# ROM content of the second build, which must read back through BUILD_ID0 to BUILD_TIME
+HOSTPORT_IDENTITY := tests/cases/identity/build_identity.hex
+
 unit-hostport: lint-hostport
 	$(HOSTPORT_SIM) -Itests/unit/hostport --top-module tb_hostport $(HOSTPORT_BASE) \
 	  $(HOSTPORT_FILES) $(TRACE_FILES) tests/unit/hostport/usb_chip_model.sv \
@@ -46,6 +49,15 @@ unit-hostport: lint-hostport
 	  grep -q '^PASS' $$log || { grep -m8 -E 'ERROR|Error|Fatal' $$log; echo "FAIL $$log"; exit 1; }; \
 	  echo "tb_hostport seed $$seed: PASS"; \
 	done
+	$(HOSTPORT_SIM) -Itests/unit/hostport --top-module tb_hostport $(HOSTPORT_BASE) \
+	  $(HOSTPORT_FILES) $(TRACE_FILES) tests/unit/hostport/usb_chip_model.sv \
+	  tests/unit/hostport/tb_hostport.sv -GIDENTITY_FILE='"$(HOSTPORT_IDENTITY)"' \
+	  --Mdir $(HOSTPORT_BUILD)/tb_hostport_identity -o tb \
+	  > $(HOSTPORT_BUILD)/tb_hostport_identity.build.log 2>&1
+	@log=$(HOSTPORT_BUILD)/tb_hostport_identity.log; \
+	  $(HOSTPORT_BUILD)/tb_hostport_identity/tb +verilator+seed+1 > $$log 2>&1 || true; \
+	  grep -q '^PASS' $$log || { grep -m8 -E 'ERROR|Error|Fatal' $$log; echo "FAIL $$log"; exit 1; }; \
+	  echo "tb_hostport with identity ROM content: PASS"
 	$(MAKE) --no-print-directory hostport-ioff
 
 unit-trace:

@@ -60,7 +60,7 @@ define tb_run
 endef
 
 TB_TIMEOUT ?= 1800
-TB_SHORT_MODULES := test_top,test_cases,test_trace_compare,test_management,test_reset_generation,test_load_order,test_gaps,test_ecn,test_standard,test_lab,test_lab_guide
+TB_SHORT_MODULES := test_top,test_cases,test_trace_compare,test_management,test_reset_generation,test_load_order,test_gaps,test_ecn,test_standard,test_host_commands,test_lab,test_lab_guide
 
 .PHONY: tb-build tb-short rate-runs coverage
 tb-build: $(TB_BUILD)/plain/obj/Vtop

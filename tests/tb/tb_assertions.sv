@@ -629,6 +629,82 @@ module tb_hooks;
     end
   end
 
+  // PLL lock as rdma_core sees it, taken low alone
+  // Only the core's lock input is forced, so the reset control keeps the core running and
+  // CLOCK_STATUS can be read with bit 0 clear.
+  bit core_lock_low /*verilator public_flat_rw*/ = 1'b0;
+
+  always @(core_lock_low)
+    if (core_lock_low) force tb_top.dut.core.pll_locked = 1'b0;
+    else               release tb_top.dut.core.pll_locked;
+
+  // host port input after a reset
+  // At each release of the core reset, or of the usb_clk reset as the core sees it, the cycle is
+  // kept with whether a byte was waiting for the port then, and the first byte the port takes
+  // afterwards is timed from it.
+  longint host_release_cycle    /*verilator public_flat_rw*/ = 0;
+  longint host_first_take_cycle /*verilator public_flat_rw*/ = -1;
+  bit     host_byte_waiting     /*verilator public_flat_rw*/ = 1'b0;
+  logic   core_rst_before = 1'b1;
+  logic   usb_reset_before = 1'b1;
+
+  always @(posedge tb_top.dut.core_clk) begin
+    core_rst_before  <= tb_top.dut.core_rst;
+    usb_reset_before <= tb_top.dut.usb_reset_seen;
+    if (!tb_top.dut.core_rst && (core_rst_before || (usb_reset_before
+                                                     && !tb_top.dut.usb_reset_seen))) begin
+      host_release_cycle    <= core_cycle;
+      host_byte_waiting     <= tb_top.dut.host_rx_valid;
+      host_first_take_cycle <= (tb_top.dut.host_rx_valid && tb_top.dut.host_rx_ready)
+                               ? core_cycle : -1;
+    end else if (host_first_take_cycle < 0 && tb_top.dut.host_rx_valid
+                 && tb_top.dut.host_rx_ready) begin
+      host_first_take_cycle <= core_cycle;
+    end
+  end
+
+  // host port memory reads
+  // Reads that the port hands to the crossbar, and the beats of tag 0x100 that a channel brings
+  // with a beat of another tag between them and the read's previous beat.
+  int host_reads_issued      /*verilator public_flat_rw*/ = 0;
+  int host_beats             /*verilator public_flat_rw*/;
+  int host_beats_interleaved /*verilator public_flat_rw*/;
+
+  always @(posedge tb_top.dut.core_clk)
+    if (!tb_top.dut.core_rst && tb_top.dut.core.load_valid && tb_top.dut.core.load_ready
+        && !tb_top.dut.core.load_request.write)
+      host_reads_issued <= host_reads_issued + 1;
+
+  for (genvar c = 0; c < 2; c++) begin : g_host_beats
+    host_cpl_t beat;
+    bit        open = 1'b0;
+    bit        other_between = 1'b0;
+    int        beats = 0;
+    int        interleaved = 0;
+
+    assign beat = host_cpl_t'(tb_top.dut.channel_completion[c][$bits(host_cpl_t)-1:0]);
+
+    always @(posedge tb_top.dut.core_clk) begin
+      if (tb_top.dut.core_rst) begin
+        open          <= 1'b0;
+        other_between <= 1'b0;
+      end else if (tb_top.dut.channel_completion_valid[c]
+                   && tb_top.dut.channel_completion_ready[c]) begin
+        if (beat.tag == 9'h100) begin
+          beats <= beats + 1;
+          if (open && other_between) interleaved <= interleaved + 1;
+          open          <= !beat.last;
+          other_between <= 1'b0;
+        end else if (open) begin
+          other_between <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign host_beats             = g_host_beats[0].beats + g_host_beats[1].beats;
+  assign host_beats_interleaved = g_host_beats[0].interleaved + g_host_beats[1].interleaved;
+
 endmodule
 
 // The checks are bound rather than instantiated in tb_top, because the netlist run copies tb_top

@@ -14,17 +14,19 @@ int          failed_tags = 0;
 // reference memory, bytes written through the bridges
 logic [7:0]  written [longint unsigned];
 
-// tags
-bit          busy      [256];
-bit          abandoned [256];
-bit          request_error [256];
-bit          request_gen   [256];
-logic [31:0] request_addr  [256];
-int          request_len   [256];
-int          next_offset   [256];
-real         issue_time    [256];
-bit          started       [256];
-logic [7:0]  expected_byte [256][512];
+// tags, the engines' 256 and the host port's 0x100
+localparam int TAGS = 512;
+
+bit          busy      [TAGS];
+bit          abandoned [TAGS];
+bit          request_error [TAGS];
+bit          request_gen   [TAGS];
+logic [31:0] request_addr  [TAGS];
+int          request_len   [TAGS];
+int          next_offset   [TAGS];
+real         issue_time    [TAGS];
+bit          started       [TAGS];
+logic [7:0]  expected_byte [TAGS][512];
 int          outstanding = 0;
 int          tag_limit = 200;
 int          order_queue [$];
@@ -249,7 +251,7 @@ endtask
 
 // A reset lost these requests. Completions that were already on their way are ignored.
 task automatic abandon_all();
-  for (int tag = 0; tag < 256; tag++) begin
+  for (int tag = 0; tag < TAGS; tag++) begin
     if (busy[tag]) begin
       busy[tag]      = 1'b0;
       abandoned[tag] = 1'b1;
@@ -262,7 +264,7 @@ endtask
 
 // After a core reset nothing from before may arrive.
 task automatic forget_all();
-  for (int tag = 0; tag < 256; tag++) begin
+  for (int tag = 0; tag < TAGS; tag++) begin
     busy[tag]      = 1'b0;
     abandoned[tag] = 1'b0;
   end
@@ -286,11 +288,11 @@ task automatic wait_idle();
   if (outstanding != 0) begin
     errors++;
     $display("%0t %0d requests never completed", $realtime, outstanding);
-    for (int tag = 0; tag < 256; tag++) if (busy[tag]) $display("  tag %0d", tag);
+    for (int tag = 0; tag < TAGS; tag++) if (busy[tag]) $display("  tag %0d", tag);
     abandon_all();
   end
   repeat (20) @(posedge core_clk);
-  for (int tag = 0; tag < 256; tag++) abandoned[tag] = 1'b0;
+  for (int tag = 0; tag < TAGS; tag++) abandoned[tag] = 1'b0;
   #1;
 endtask
 

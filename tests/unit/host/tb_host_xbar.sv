@@ -1,10 +1,12 @@
-// host_xbar with both host channels: four engines and the load port, bridge resets, core resets
+// host_xbar with both host channels: four engines and the host port's loads and memory reads,
+// bridge resets, core resets
 `timescale 1ns / 1ps
 
 module tb_host_xbar;
   import rdma_pkg::*;
 
   localparam int INIT_CYCLES = 250;
+  localparam int HOST_TAG    = 9'h100;
 
   logic       clk = 1'b0;
   logic       core_clk = 1'b0;
@@ -30,13 +32,14 @@ module tb_host_xbar;
   logic [NUM_PORTS-1:0]      completion_a_ready = '1;
   logic [NUM_PORTS-1:0]      completion_b_ready = '1;
   host_cpl_t                 completion_a, completion_b;
+  logic                      host_port_completion_valid;
+  logic                      host_port_completion_ready = 1'b1;
+  host_cpl_t                 host_port_completion;
   logic [1:0]                host_gen;
   logic [8:0]                outstanding_a, outstanding_b;
   logic [31:0]               failed_count, gen_dropped_count;
   logic                      failed_clear = 1'b0;
   logic                      gen_dropped_clear = 1'b0;
-  logic                      host_port_completion_valid;
-  host_cpl_t                 host_port_completion;
 
   // channels
   logic [1:0]          channel_request_valid, channel_request_ready;
@@ -58,8 +61,8 @@ module tb_host_xbar;
     .channel_request_valid, .channel_request_ready, .channel_request,
     .channel_completion_valid, .channel_completion_ready, .channel_completion, .bridge_reset,
     .completion_a_valid, .completion_a_ready, .completion_a,
-    .completion_b_valid, .completion_b_ready, .completion_b, .host_gen,
-    .host_port_completion_valid, .host_port_completion_ready(1'b1), .host_port_completion,
+    .completion_b_valid, .completion_b_ready, .completion_b,
+    .host_port_completion_valid, .host_port_completion_ready, .host_port_completion, .host_gen,
     .outstanding_a, .outstanding_b, .failed_count, .failed_clear,
     .gen_dropped_count, .gen_dropped_clear
   );
@@ -121,7 +124,7 @@ module tb_host_xbar;
   endfunction
 
   function automatic int tag_count(input int source);
-    return 64;
+    return source == NUM_PORTS ? 1 : 64;
   endfunction
 
   `include "host_checker.svh"
@@ -141,18 +144,40 @@ module tb_host_xbar;
           check_beat(completion_b, 0);
         end
       end
-      if (host_port_completion_valid) begin
-        errors++;
-        $display("%0t tag %0d delivered to the host port, which only writes here", $realtime,
-                 host_port_completion.tag);
-      end
     end
     completion_a_ready <= stall_completions ? NUM_PORTS'($urandom()) : '1;
     completion_b_ready <= stall_completions ? NUM_PORTS'($urandom()) : '1;
   end
 
+  // host port
+  // host_passed counts the memory reads that the crossbar has handed to a bridge.
+  int host_beats = 0;
+  int host_failed = 0;
+  int host_passed = 0;
+
+  always @(posedge core_clk)
+    for (int c = 0; c < 2; c++)
+      if (channel_request_valid[c] && channel_request_ready[c]
+          && int'(channel_request[c].tag) == HOST_TAG && !channel_request[c].write)
+        host_passed++;
+
+  always @(posedge core_clk) begin
+    if (!xbar_rst && host_port_completion_valid && host_port_completion_ready) begin
+      host_beats++;
+      if (int'(host_port_completion.tag) != HOST_TAG) begin
+        errors++;
+        $display("%0t tag %0d delivered to the host port", $realtime, host_port_completion.tag);
+      end else begin
+        if (host_port_completion.status == CPL_FAILED && busy[HOST_TAG]) host_failed++;
+        check_beat(host_port_completion, 0);
+      end
+    end
+    host_port_completion_ready <= stall_completions ? 1'($urandom()) : 1'b1;
+  end
+
   task automatic check_channel(input host_cpl_t value, input int e, input bit channel);
-    if (value.tag[7:6] != 2'(e) || (busy[value.tag] && request_addr[value.tag][9] != channel)) begin
+    if (value.tag[8] || value.tag[7:6] != 2'(e)
+        || (busy[value.tag] && request_addr[value.tag][9] != channel)) begin
       errors++;
       $display("%0t tag %0d delivered to engine %0d on channel %0d", $realtime, value.tag, e, channel);
     end
@@ -180,24 +205,57 @@ module tb_host_xbar;
     end
   endtask
 
+  // The host port's source carries load beats and memory reads. A read uses tag 0x100, goes to
+  // one channel and waits for the tag to be free. directed_read asks for one read on a given
+  // channel even while the loads stop.
   bit loads_run = 1'b0;
+  bit host_reads_run = 1'b0;
+  int directed_read = -1;
+  int host_reads = 0;
+
+  function automatic host_req_t host_read(input int channel);
+    host_req_t value;
+    int        count;
+    value      = '0;
+    value.tag  = HOST_TAG;
+    value.gen  = 1'($urandom());
+    value.addr = random_block();
+    count      = 8 * $urandom_range(1, 64);
+    value.addr[8:3] = 6'($urandom_range(0, (512 - count) / 8));
+    value.len  = 10'(count);
+    if (channel >= 0) value.addr[9] = 1'(channel);
+    else if ($urandom_range(0, 15) == 0) value.addr[31:27] = 5'($urandom_range(1, 31));
+    return value;
+  endfunction
 
   task automatic loader();
     forever begin
       host_req_t value;
-      while (!loads_run) @(posedge core_clk);
+      bit        read;
+      while (!loads_run && directed_read < 0) @(posedge core_clk);
       #1;
-      value       = '0;
-      value.write = 1'b1;
-      value.addr  = random_block();
-      value.addr[8:3] = 6'($urandom());
-      value.len   = 10'd8;
-      value.wdata = {$urandom(), $urandom()};
-      value.wbe   = 8'($urandom()) | 8'h01;
+      read = directed_read >= 0 || (host_reads_run && $urandom_range(0, 3) == 0);
+      if (read) begin
+        while (busy[HOST_TAG]) @(posedge core_clk);
+        #1;
+        value = host_read(directed_read);
+        directed_read = -1;
+      end else begin
+        value       = '0;
+        value.write = 1'b1;
+        value.addr  = random_block();
+        value.addr[8:3] = 6'($urandom());
+        value.len   = 10'd8;
+        value.wdata = {$urandom(), $urandom()};
+        value.wbe   = 8'($urandom()) | 8'h01;
+      end
       load_request = value;
       load_valid   = 1'b1;
       do @(posedge core_clk); while (!(load_ready || xbar_rst));
-      if (!xbar_rst) accept(value, NUM_PORTS);
+      if (!xbar_rst) begin
+        accept(value, NUM_PORTS);
+        if (read) host_reads++;
+      end
       #1 load_valid = 1'b0;
       repeat ($urandom_range(0, 40)) @(posedge core_clk);
     end
@@ -270,11 +328,25 @@ module tb_host_xbar;
     logic [1:0] gen_before;
     int         failed_before;
     int         counted_before;
+    int         reads_before;
+    int         passed_before;
+    int         host_before;
     stall_completions = 1'b1;
     allow_writes      = 1'b0;
     loads_run         = 1'b0;
     apply_config(0, 300, 1'b1);
     run_for(600);
+
+    // a memory read of the host port held in a channel that is reset
+    reads_before  = host_reads;
+    passed_before = host_passed;
+    host_before   = host_failed;
+    directed_read = channels[0] ? 0 : 1;
+    while (host_reads == reads_before) @(posedge core_clk);
+    while (host_passed == passed_before) @(posedge core_clk);
+    repeat (20) @(posedge core_clk);
+    #1;
+
     gen_before     = host_gen;
     failed_before  = failed_tags;
     counted_before = int'(failed_count);
@@ -287,6 +359,7 @@ module tb_host_xbar;
     expect_equal("generation change", gen_before ^ host_gen, channels);
     expect_equal("failed completions counted", int'(failed_count) - counted_before,
                  failed_tags - failed_before);
+    expect_equal("host port tags failed by the sweep", host_failed - host_before, 1);
     $display("RESULT xbar bridge reset %b: %0d tags completed as failed", channels,
              failed_tags - failed_before);
     allow_writes = 1'b1;
@@ -307,6 +380,20 @@ module tb_host_xbar;
     wait (sdram_ready == 2'b11);
     repeat (10) @(posedge core_clk);
     #1;
+
+    host_reads_run = 1'b1;
+
+    // the host port's tag alone in each channel's outstanding count
+    for (int channel = 0; channel < 2; channel++) begin
+      apply_config(2, 2000, 1'b0);
+      directed_read = channel;
+      while (!busy[HOST_TAG]) @(posedge core_clk);
+      repeat (50) @(posedge core_clk);
+      #1;
+      expect_equal("outstanding_a with the host tag held", outstanding_a, channel == 0);
+      expect_equal("outstanding_b with the host tag held", outstanding_b, channel == 1);
+      settle();
+    end
 
     // plain traffic in every bridge setting
     for (int split = 0; split < 3; split++) begin
@@ -381,14 +468,20 @@ module tb_host_xbar;
       allow_writes = 1'b1;
     end
 
-    // a reset of the crossbar alone leaves old completions in the bridges, which must be dropped
+    // A reset of the crossbar alone leaves old completions in the bridges, which must be
+    // dropped, a memory read's among them.
     begin
+      int passed_before;
       stall_completions = 1'b1;
       allow_writes      = 1'b0;
       apply_config(2, 2000, 1'b0);
       engines_run = 1'b1;
       loads_run   = 1'b0;
       repeat (800) @(posedge core_clk);
+      passed_before = host_passed;
+      directed_read = 0;
+      while (host_passed == passed_before) @(posedge core_clk);
+      repeat (20) @(posedge core_clk);
       #1 xbar_only_rst = 1'b1;
       engines_run = 1'b0;
       repeat (4) @(posedge core_clk);
@@ -417,6 +510,12 @@ module tb_host_xbar;
 
     for (int e = 0; e < NUM_PORTS; e++)
       $display("RESULT xbar engine %0d: %0d requests", e, engine_requests[e]);
+    $display("RESULT xbar host port: %0d reads, %0d beats, %0d failed by a sweep", host_reads,
+             host_beats, host_failed);
+    if (host_reads < 20) begin
+      errors++;
+      $display("only %0d host port reads were issued", host_reads);
+    end
     report("tb_host_xbar", g_channel[0].memory.errors + g_channel[1].memory.errors);
     $finish;
   end

@@ -1,7 +1,9 @@
 // Self-checking testbench of the host port path: USB chip model, USB FIFO interface, byte FIFOs,
 // command engine, register bus, global registers and trace capture, with slave and crossbar models
 `timescale 1ns / 1ps
-module tb_hostport;
+module tb_hostport #(
+  parameter IDENTITY_FILE = ""
+);
   import rdma_pkg::*;
 
   // clocks and resets
@@ -67,15 +69,31 @@ module tb_hostport;
   logic [31:0] bus_address, bus_write_data, bus_read_data;
   logic        load_valid, load_ready, load_pending;
   host_req_t   load_request;
-  logic        completion_ready;
+
+  // Bytes reach the port from the receive FIFO, or from the injector, which can present a frame
+  // in the first cycle after a reset.
+  logic       port_in_valid, port_in_ready;
+  logic [7:0] port_in_data;
+  logic       inject = 1'b0;
+  logic       inject_valid = 1'b0;
+  logic [7:0] inject_data = '0;
+  logic       inject_gate;
+
+  assign port_in_valid = inject ? inject_valid && inject_gate : host_rx_valid;
+  assign port_in_data  = inject ? inject_data : host_rx_data;
+  assign host_rx_ready = !inject && port_in_ready;
+
+  logic             completion_valid = 1'b0;
+  logic             completion_ready;
+  host_cpl_t        completion = '0;
 
   host_port command_engine (
     .clk(core_clk), .rst(core_rst), .usb_reset(usb_reset_seen),
-    .in_valid(host_rx_valid), .in_ready(host_rx_ready), .in_data(host_rx_data),
+    .in_valid(port_in_valid), .in_ready(port_in_ready), .in_data(port_in_data),
     .out_valid(host_tx_valid), .out_ready(host_tx_ready), .out_data(host_tx_data),
     .bus_valid, .bus_write, .bus_address, .bus_write_data, .bus_ready, .bus_read_data,
     .bus_error, .load_valid, .load_ready, .load_request, .load_pending,
-    .completion_valid(1'b0), .completion_ready, .completion('0)
+    .completion_valid, .completion_ready, .completion
   );
 
   logic             global_valid, global_ready, global_error;
@@ -109,16 +127,18 @@ module tb_hostport;
   logic [31:0]      failed_count = 32'h1234_5678, gen_dropped_count = 32'h0000_0042;
   logic             failed_clear, gen_dropped_clear;
   logic [3:0]       mdc, mdio_out, mdio_oe_n;
+  logic             clock_locked = 1'b1;
+  logic [3:0]       clock_present = 4'hF;
 
-  global_regs globals (
+  global_regs #(.IDENTITY_FILE(IDENTITY_FILE)) globals (
     .clk(core_clk), .rst(core_rst), .reg_valid(global_valid), .reg_write(bus_write),
     .reg_address(bus_address[15:0]), .reg_write_data(bus_write_data), .reg_ready(global_ready),
     .reg_read_data(global_read_data), .reg_error(global_error),
     .bridge_split, .bridge_latency, .bridge_order, .bridge_seed, .bridge_apply_toggle,
-    .bridge_reset, .usb_reset(usb_reset_seen), .pll_locked(1'b1), .rx_clock_present(4'b0101),
-    .outstanding_a, .outstanding_b,
+    .bridge_reset, .usb_reset(usb_reset_seen), .outstanding_a, .outstanding_b,
     .failed_count, .failed_clear, .gen_dropped_count, .gen_dropped_clear,
-    .mdc, .mdio_out, .mdio_oe_n, .mdio_in(4'hF)
+    .mdc, .mdio_out, .mdio_oe_n, .mdio_in(4'hF),
+    .pll_locked(clock_locked), .rx_clock_present(clock_present)
   );
 
   logic [3:0]         event_valid, event_ready;
@@ -217,18 +237,26 @@ module tb_hostport;
     if (bus_ready) bus_cycles = core_cycle - bus_start_cycle;
   end
 
-  // crossbar model for loads
-  // Each beat taken stays pending for up to 40 cycles, as if it waited for a full request FIFO.
+  // crossbar model
+  // Load beats are taken at random and each stays pending for up to 40 cycles, as if it waited
+  // for a full request FIFO. A memory read is answered with completion beats made from
+  // host_byte(), split, ordered and failed as the test sets up below.
   host_req_t load_seen [$];
   realtime   load_time [$];
+  host_req_t read_seen [$];
   int        pending_cycles = 0;
 
   assign load_pending = pending_cycles != 0;
 
   always @(posedge core_clk) begin
     if (load_valid && load_ready) begin
-      load_seen.push_back(load_request);
-      load_time.push_back($realtime);
+      if (load_request.write) begin
+        load_seen.push_back(load_request);
+        load_time.push_back($realtime);
+      end else begin
+        read_seen.push_back(load_request);
+        issue_read(load_request);
+      end
     end
     load_ready <= $urandom_range(0, 3) == 0;
 
@@ -239,6 +267,189 @@ module tb_hostport;
     if (host_tx_valid && load_pending && command_engine.opcode == 8'h03)
       fail("load reply sent while a beat was still pending in the crossbar");
   end
+
+  // host memory seen through the crossbar, rich in start and escape codes
+  function automatic byte unsigned host_byte(input logic [31:0] address);
+    logic [31:0] mixed;
+    mixed = (address ^ 32'h5A5A_1234) * 32'h9E37_79B1;
+    case (mixed[31:29])
+      3'd0:    return 8'h7E;
+      3'd1:    return 8'h7D;
+      default: return mixed[23:16] ^ mixed[7:0];
+    endcase
+  endfunction
+
+  // completion settings of the next reads
+  typedef enum int {
+    IN_ORDER,         // beats in offset order, as the bridge sends one tag
+    CHUNKS_SHUFFLED,  // split pieces in random order, beats in order within a piece
+    BEATS_SHUFFLED    // every beat in random order
+  } beat_order_t;
+
+  typedef enum int {
+    READ_OK,
+    READ_FAILED,        // one CPL_FAILED beat, as a bridge reset sweep makes it
+    READ_ERROR,         // one CPL_ERROR beat, as the bridge answers outside memory
+    READ_FAILED_LATE,   // good beats, then the sweep's CPL_FAILED beat with last
+    READ_ERROR_MIDDLE   // an error status on one beat in the middle, last on a good beat
+  } read_outcome_t;
+
+  int            read_split = 256;
+  beat_order_t   read_order = IN_ORDER;
+  read_outcome_t read_outcome = READ_OK;
+  int            beat_gap_max = 3;
+  bit            hold_completions = 1'b0;
+  bit            check_reply_after_last = 1'b1;
+
+  host_cpl_t completion_queue [$];
+  bit        read_open = 1'b0;
+
+  task automatic issue_read(input host_req_t request);
+    host_cpl_t ordered [$];
+    host_cpl_t beats [$];
+    int        piece_of [$];
+    int        pieces [$];
+    int        count;
+    int        first_beat;
+    int        middle;
+
+    if (read_open) fail("tag 0x100 issued again while its read was still open");
+    if (request.tag !== 9'h100)
+      fail($sformatf("memory read issued with tag %h, expected 100", request.tag));
+    read_open = 1'b1;
+
+    // beats in offset order, each marked with the bridge's split piece it falls in
+    count      = int'(request.len);
+    first_beat = int'(request.addr[8:3]);
+    for (int beat = 0; beat < (count + 7) / 8; beat++) begin
+      host_cpl_t   value;
+      logic [31:0] address;
+      value        = '0;
+      value.tag    = request.tag;
+      value.gen    = request.gen;
+      value.offset = 6'(beat);
+      value.status = CPL_OK;
+      value.be     = 8'hFF;
+      address      = {request.addr[31:3], 3'b000} + 32'(8 * beat);
+      for (int lane = 0; lane < 8; lane++) value.data[8 * lane +: 8] = host_byte(address + lane);
+      if (beat == 0 || ((first_beat + beat) * 8) % read_split == 0) pieces.push_back(pieces.size());
+      ordered.push_back(value);
+      piece_of.push_back(pieces.size() - 1);
+    end
+
+    case (read_order)
+      IN_ORDER: beats = ordered;
+      CHUNKS_SHUFFLED: begin
+        pieces.shuffle();
+        foreach (pieces[p])
+          foreach (ordered[b])
+            if (piece_of[b] == pieces[p]) beats.push_back(ordered[b]);
+      end
+      default: begin
+        beats = ordered;
+        beats.shuffle();
+      end
+    endcase
+
+    case (read_outcome)
+      READ_OK: ;
+      READ_FAILED, READ_ERROR: begin
+        host_cpl_t value;
+        value        = beats[0];
+        value.offset = '0;
+        value.status = read_outcome == READ_FAILED ? CPL_FAILED : CPL_ERROR;
+        value.be     = '0;
+        value.data   = '0;
+        beats        = {value};
+      end
+      READ_FAILED_LATE: begin
+        host_cpl_t value;
+        middle       = beats.size() / 2;
+        value        = beats[middle];
+        value.status = CPL_FAILED;
+        value.be     = '0;
+        value.data   = '0;
+        while (beats.size() > middle) void'(beats.pop_back());
+        beats.push_back(value);
+      end
+      READ_ERROR_MIDDLE: begin
+        middle = beats.size() / 2;
+        beats[middle].status = CPL_ERROR;
+      end
+    endcase
+
+    // the beat that arrives last carries last
+    foreach (beats[b]) beats[b].last = b == beats.size() - 1;
+    foreach (beats[b]) completion_queue.push_back(beats[b]);
+  endtask
+
+  // completion port: one beat at a time with random gaps, dropped by a core reset like the
+  // crossbar's own queues
+  int beat_gap = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      completion_valid <= 1'b0;
+      completion_queue.delete();
+      read_open = 1'b0;
+      beat_gap  = 0;
+    end else begin
+      if (completion_valid && completion_ready && completion.last) read_open = 1'b0;
+      if (!completion_valid || completion_ready) begin
+        if (beat_gap > 0) begin
+          beat_gap--;
+          completion_valid <= 1'b0;
+        end else if (completion_queue.size() != 0 && !hold_completions) begin
+          completion       <= completion_queue.pop_front();
+          completion_valid <= 1'b1;
+          beat_gap = $urandom_range(0, beat_gap_max);
+        end else begin
+          completion_valid <= 1'b0;
+        end
+      end
+    end
+
+    if (host_tx_valid && host_tx_ready && read_open && check_reply_after_last)
+      fail("reply byte sent before the memory read's last completion beat");
+  end
+
+  // byte injector
+  // It presents its queue straight to the port, one byte per taken byte, and holds valid back
+  // during a core reset, and with inject_after_usb set also while the port sees the usb_clk
+  // reset, so that the first byte comes in the first cycle after the reset. The first cycle in
+  // which the port takes a byte after the last reset release is kept in first_take_cycle.
+  byte unsigned inject_bytes [$];
+  bit           inject_after_usb = 1'b0;
+  longint       core_release_cycle = 0;
+  longint       usb_release_cycle = 0;
+  longint       first_take_cycle = -1;
+  logic         core_rst_previous = 1'b1;
+  logic         usb_reset_previous = 1'b1;
+
+  assign inject_gate = !core_rst && !(inject_after_usb && usb_reset_seen);
+
+  always @(posedge core_clk) begin
+    if (inject_valid && inject_gate && port_in_ready) void'(inject_bytes.pop_front());
+    inject_valid <= inject && inject_bytes.size() != 0;
+    inject_data  <= inject_bytes.size() != 0 ? inject_bytes[0] : 8'h00;
+
+    core_rst_previous  <= core_rst;
+    usb_reset_previous <= usb_reset_seen;
+    if (core_rst_previous && !core_rst) begin
+      core_release_cycle = core_cycle;
+      first_take_cycle   = -1;
+    end
+    if (usb_reset_previous && !usb_reset_seen) begin
+      usb_release_cycle = core_cycle;
+      first_take_cycle  = -1;
+    end
+    if (!core_rst && port_in_valid && port_in_ready && first_take_cycle < 0)
+      first_take_cycle = core_cycle;
+  end
+
+  // register bus accesses of every kind, to show that a command was not executed
+  int bus_accesses = 0;
+  always @(posedge core_clk) if (bus_valid) bus_accesses++;
 
   // engine trace events
   logic trace_traffic = 1'b0;
@@ -254,7 +465,21 @@ module tb_hostport;
     end
   end
 
+  // build identity words that the ROM must return, zero without a content file
+  logic [31:0] identity_expected [7];
+
+  initial begin
+    foreach (identity_expected[k]) identity_expected[k] = '0;
+    if (IDENTITY_FILE != "") $readmemh(IDENTITY_FILE, identity_expected);
+  end
+
+  function automatic logic [31:0] identity_word(input int index);
+    return identity_expected[index];
+  endfunction
+
   // host side helpers
+  typedef byte unsigned byte_queue_t [$];
+
   int errors = 0;
   task automatic fail(input string message);
     errors++;
@@ -341,14 +566,6 @@ module tb_hostport;
     status = reply[1];
   endtask
 
-  // Every reset leaves the port answering only sync.
-  task automatic synchronize(input byte unsigned tag);
-    byte unsigned reply [$];
-    send({8'h05, tag});
-    receive(2, reply);
-    if (reply.size() == 2 && (reply[0] != tag || reply[1] != 8'h00)) fail("sync reply");
-  endtask
-
   task automatic expect_read(input byte unsigned tag, input logic [31:0] address,
                              input logic [31:0] expected, input byte unsigned expected_status = 0);
     byte unsigned status;
@@ -368,6 +585,126 @@ module tb_hostport;
       fail($sformatf("write %h status %0d, expected %0d", address, status, expected_status));
   endtask
 
+  // Collects one reply frame: the bytes after its start code up to the next start code, or up
+  // to a pause of 150 usb_clk cycles, which no reply of a single command contains.
+  task automatic receive_frame(output byte unsigned reply [$], input int wait_ns = 200000);
+    realtime limit;
+    logic    escape;
+    int      quiet;
+    reply  = {};
+    escape = 1'b0;
+    limit  = $realtime + wait_ns;
+    while (chip.from_fpga.size() == 0 || chip.from_fpga[0] != 8'h7E) begin
+      if (chip.from_fpga.size() > 0) begin
+        fail($sformatf("byte %h before a start code", chip.from_fpga[0]));
+        void'(chip.from_fpga.pop_front());
+      end
+      if ($realtime > limit) begin
+        fail("no reply");
+        return;
+      end
+      @(posedge usb_clk);
+    end
+    void'(chip.from_fpga.pop_front());
+    quiet = 0;
+    while (quiet < 150) begin
+      if (chip.from_fpga.size() == 0) begin
+        quiet++;
+        @(posedge usb_clk);
+      end else if (chip.from_fpga[0] == 8'h7E) begin
+        break;
+      end else begin
+        quiet = 0;
+        if (escape) begin
+          reply.push_back(chip.from_fpga.pop_front() ^ 8'h20);
+          escape = 1'b0;
+        end else if (chip.from_fpga[0] == 8'h7D) begin
+          void'(chip.from_fpga.pop_front());
+          escape = 1'b1;
+        end else begin
+          reply.push_back(chip.from_fpga.pop_front());
+        end
+      end
+    end
+  endtask
+
+  function automatic string bytes_text(input byte unsigned values [$], input int most = 12);
+    string text;
+    text = values.size() == 0 ? "(none)" : "";
+    foreach (values[i])
+      if (i < most) text = {text, i == 0 ? "" : " ", $sformatf("%h", values[i])};
+    if (values.size() > most) text = {text, $sformatf(" and %0d more", values.size() - most)};
+    return text;
+  endfunction
+
+  task automatic expect_read_reply(input byte unsigned tag, input logic [31:0] expected,
+                                   input string what);
+    byte unsigned reply [$];
+    receive_frame(reply);
+    if (reply.size() != 6 || reply[0] != tag || reply[1] != 8'h00
+        || {reply[2], reply[3], reply[4], reply[5]} !== expected)
+      fail($sformatf("%s: reply %s, expected %h 00 %h", what, bytes_text(reply), tag, expected));
+  endtask
+
+  // A reply of only a tag and a status, the form of sync, write, load and every refusal.
+  task automatic expect_short_reply(input byte unsigned tag, input byte unsigned status,
+                                    input string what);
+    byte unsigned reply [$];
+    receive_frame(reply);
+    if (reply.size() != 2 || reply[0] != tag || reply[1] != status)
+      fail($sformatf("%s: reply %s, expected %h %h", what, bytes_text(reply), tag, status));
+  endtask
+
+  task automatic sync(input byte unsigned tag = 8'hA5);
+    send({8'h05, tag});
+    expect_short_reply(tag, 8'h00, "sync");
+  endtask
+
+  task automatic send_memory_read(input byte unsigned tag, input logic [31:0] address,
+                                  input logic [15:0] count);
+    send({8'h06, tag, address[31:24], address[23:16], address[15:8], address[7:0], count[15:8],
+          count[7:0]});
+  endtask
+
+  // a memory read that must succeed with the bytes of host_byte()
+  task automatic expect_memory_read(input byte unsigned tag, input logic [31:0] address,
+                                    input int count, input string what);
+    byte unsigned reply [$];
+    int           requests;
+    int           wrong;
+    requests = read_seen.size();
+    send_memory_read(tag, address, 16'(count));
+    receive_frame(reply);
+    if (read_seen.size() != requests + 1) begin
+      fail($sformatf("%s: %0d host reads issued, expected 1", what, read_seen.size() - requests));
+    end else begin
+      host_req_t request;
+      request = read_seen[requests];
+      if (request.write || request.addr !== address || int'(request.len) != count)
+        fail($sformatf({"%s: host read write %b address %h length %0d, ",
+                        "expected a read at %h of %0d"}, what, request.write, request.addr,
+                       request.len, address, count));
+    end
+    if (reply.size() < 2 || reply[0] != tag || reply[1] != 8'h00) begin
+      fail($sformatf("%s: reply %s, expected %h 00 and data", what, bytes_text(reply, 4), tag));
+      return;
+    end
+    if (reply.size() != count + 2) begin
+      fail($sformatf("%s: %0d data bytes, expected %0d", what, reply.size() - 2, count));
+      return;
+    end
+    wrong = 0;
+    for (int i = 0; i < count; i++) begin
+      if (reply[2 + i] != host_byte(address + 32'(i))) begin
+        if (wrong == 0)
+          fail($sformatf("%s: byte %0d is %h, expected %h", what, i, reply[2 + i],
+                         host_byte(address + 32'(i))));
+        wrong++;
+      end
+    end
+    if (wrong > 1) fail($sformatf("%s: %0d bytes wrong in all", what, wrong));
+  endtask
+
   task automatic release_resets;
     #100 usb_rst_raw = 1'b0;
     #37 core_rst_raw = 1'b0;
@@ -379,7 +716,6 @@ module tb_hostport;
   initial begin
     event_valid = '0;
     release_resets();
-    synchronize(8'h10);
     run_tests();
     if (chip.errors != 0) fail($sformatf("%0d chip protocol errors", chip.errors));
     if (errors == 0) $display("PASS");
