@@ -39,9 +39,19 @@ READS = [
     ("read_rxc_cut", 2, 0x3000, 256, 3),
 ]
 
-# ID register reads, one tag for each point of the run
-ID_READS = [("id_power_on", 0x5A), ("id_core", 0x61), ("id_clk125", 0x62), ("id_usb", 0x63),
-            ("id_rxc", 0x64)]
+
+# ID register reads at each point of the run, as (opcode, tag, reply status). A core or usb_clk
+# reset leaves the host port not synchronized, so the read pushed during the reset is refused and
+# a sync and a second read follow it.
+ID_READS = {
+    "id_power_on": [(hp.OP_SYNC, 0x59, hp.STATUS_OK), (hp.OP_READ, 0x5A, hp.STATUS_OK)],
+    "id_core": [(hp.OP_READ, 0x61, hp.STATUS_NOT_SYNCHRONIZED), (hp.OP_SYNC, 0x65, hp.STATUS_OK),
+                (hp.OP_READ, 0x66, hp.STATUS_OK)],
+    "id_clk125": [(hp.OP_READ, 0x62, hp.STATUS_OK)],
+    "id_usb": [(hp.OP_READ, 0x63, hp.STATUS_NOT_SYNCHRONIZED), (hp.OP_SYNC, 0x67, hp.STATUS_OK),
+               (hp.OP_READ, 0x68, hp.STATUS_OK)],
+    "id_rxc": [(hp.OP_READ, 0x64, hp.STATUS_OK)],
+}
 USB_BURST_TAGS = range(0x40, 0x48)
 
 
@@ -101,10 +111,17 @@ def main():
     write_bytes(path("configure"), commands)
     write_bytes(path("configure_reply"), replies)
 
-    for name, tag in ID_READS:
-        write_bytes(path(name), hp.encode_command(hp.OP_READ, tag, address=reg.ID))
-        write_bytes(path(name + "_reply"),
-                    hp.encode_reply(tag, hp.STATUS_OK, reg.ID_VALUE.to_bytes(4, "big")))
+    for name, steps in ID_READS.items():
+        commands = bytearray()
+        replies = bytearray()
+        for opcode, tag, status in steps:
+            commands += hp.encode_command(opcode, tag, address=reg.ID)
+            data = b""
+            if opcode == hp.OP_READ and status == hp.STATUS_OK:
+                data = reg.ID_VALUE.to_bytes(4, "big")
+            replies += hp.encode_reply(tag, status, data)
+        write_bytes(path(name), commands)
+        write_bytes(path(name + "_reply"), replies)
 
     burst = bytearray()
     for tag in USB_BURST_TAGS:

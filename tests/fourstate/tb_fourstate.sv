@@ -636,7 +636,7 @@ module tb_fourstate;
     start_ps = $time;
     note("board reset released, pins checked from here");
 
-    // ID read, configuration of port 0 and its QP 0, one MDIO frame
+    // sync and ID read, configuration of port 0 and its QP 0, one MDIO frame
     host_command("id_power_on");
     host_command("configure");
     begin
@@ -671,8 +671,8 @@ module tb_fourstate;
     send_read("read_power_on");
     expect_response("read_power_on", first_frame, 50_000_000);
 
-    // core reset alone while a response leaves, an ID read waiting at its release, then the
-    // configuration again, since a core reset disables every QP
+    // core reset alone while a response leaves, ID reads and a sync waiting at its release,
+    // then the configuration again, since a core reset disables every QP
     first_frame = frames_seen;
     send_read("read_core_cut");
     while (frames_seen == first_frame && board.rgmii_tx_ctl[0] !== 1'b1 && $time < LIMIT_PS)
@@ -702,7 +702,7 @@ module tb_fourstate;
     host_command("id_clk125");
     expect_response("read_clk125_cut", first_frame, 100_000_000);
 
-    // usb_clk reset alone while replies leave, an ID read waiting at its release
+    // usb_clk reset alone while replies leave, ID reads and a sync waiting at its release
     push_command("usb_burst");
     while (board.usb.out_total == reply_from && $time < LIMIT_PS) #(SAMPLE_PS);
     assert_domain_reset(2);

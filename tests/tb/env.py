@@ -6,7 +6,7 @@ from dataclasses import dataclass
 from typing import Dict, List, Optional, Tuple
 
 import cocotb
-from cocotb.triggers import RisingEdge, Timer
+from cocotb.triggers import First, RisingEdge, Timer
 
 import registers as reg
 from board import Phy, Sdram, TestbenchError, UsbChip, now_ps
@@ -22,7 +22,9 @@ USB_PPM = 30.0
 
 DOMAINS = {"core": 0, "clk125": 1, "usb": 2, "rxc0": 3, "rxc1": 4, "rxc2": 5, "rxc3": 6}
 
+
 PAGE = 4096
+
 
 def fcs_ok(data: bytes) -> bool:
     return len(data) >= 8 and crc_bytes(crc32(data[:-4])) == data[-4:]
@@ -209,8 +211,6 @@ class Env:
 
     def domain_reset_handle(self, domain: str):
         return getattr(self.dut, f"{domain}_rst_seen")
-
-    # traffic
 
     def _toward_port(self, port: int, frame: bytes, start_ps: int) -> None:
         checker = self.cnp_checkers.get(port)

@@ -7,6 +7,7 @@ from cocotb.triggers import Timer
 import registers as reg
 from board import TestbenchError
 from env import QpSettings, bring_up, mark_board_dirty
+from esino_lab import protocol as hp
 from refmodel import frames as fr
 
 SETUP_KEYS = {"ports", "qps", "window", "timeout_us", "retry_limit", "auto_ack", "bridge",
@@ -31,6 +32,8 @@ OPS = {
     "stop_rx_clock": (set(), set()),
     "start_rx_clock": (set(), set()),
     "reset": ({"domain"}, set()),
+    "sync": (set(), set()),
+    "expect_not_synchronized": (set(), set()),
     "expect_responses": ({"psns"}, {"opcodes"}),
     "expect_nak": ({"psn", "syndrome"}, set()),
     "expect_qp_state": ({"state"}, set()),
@@ -220,6 +223,11 @@ class ScenarioRunner:
             await self.start()
         mark_board_dirty()
 
+    # host port
+
+    async def op_sync(self, step):
+        await self.env.host.sync()
+
     # expectations
 
     async def op_expect_responses(self, step):
@@ -250,6 +258,12 @@ class ScenarioRunner:
         state = await self.env.qp_state(step.get("port", 0), step.get("qp", 0))
         if state != wanted:
             raise CaseError(f"QP_STATE {state}, expected {step['state']}")
+
+    async def op_expect_not_synchronized(self, step):
+        (status, fields), = await self.env.host.transact([(hp.OP_READ, {"address": reg.ID})])
+        if (status, fields) != (hp.STATUS_NOT_SYNCHRONIZED, b""):
+            raise CaseError(f"ID read before a sync: status {status}, fields {fields.hex()}, "
+                            f"expected status {hp.STATUS_NOT_SYNCHRONIZED} alone")
 
     async def op_expect_silence(self, step):
         port = step.get("port", 0)

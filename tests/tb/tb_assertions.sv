@@ -451,6 +451,26 @@ module tb_hooks;
     end
   end
 
+  // last core cycles of a bus request, a bus answer and each engine's reset walk
+  longint                     bus_valid_cycle /*verilator public_flat_rw*/ = 0;
+  longint                     bus_ready_cycle /*verilator public_flat_rw*/ = 0;
+  logic [NUM_PORTS-1:0][63:0] walk_last_cycle /*verilator public_flat_rw*/;
+
+  always @(posedge tb_top.dut.core_clk) begin
+    if (tb_top.dut.core.bus_valid) bus_valid_cycle <= core_cycle;
+    if (tb_top.dut.core.bus_ready) bus_ready_cycle <= core_cycle;
+  end
+
+  // step 0 of the operation unit is the reset walk
+  for (genvar n = 0; n < NUM_PORTS; n++) begin : g_walk
+    longint last = 0;
+
+    always @(posedge tb_top.dut.core_clk)
+      if (!tb_top.dut.core_rst && tb_top.dut.core.gen_port[n].engine.step == '0) last <= core_cycle;
+
+    assign walk_last_cycle[n] = last;
+  end
+
   // completion counters, followed by the rule of the interface description
   // Lanes: 0 STALE_COMPLETIONS and 1 FAILED_COMPLETIONS of engine 0, 2 XBAR_FAILED and
   // 3 XBAR_GEN_DROPPED. Each model is also compared with the counter itself in every cycle.

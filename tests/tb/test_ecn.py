@@ -1,7 +1,7 @@
 """ECN notification point of rdma_top: marked packets, CNPs, pacing and the snapshot rule."""
 
 import cocotb
-from cocotb.triggers import FallingEdge, RisingEdge, Timer
+from cocotb.triggers import RisingEdge, Timer
 
 import registers as reg
 from board import now_ps
@@ -11,6 +11,7 @@ from esino_lab import protocol as hp
 from refmodel import ecn
 from refmodel import frames as fr
 from refmodel import responder as rs
+from test_gaps import access_result, arm_access
 from test_trace_compare import read_capture
 
 MTU = fr.MTU
@@ -483,9 +484,10 @@ async def test_ecn_interval_one_spacing(dut):
 async def test_ecn_reset_clearing_pass(dut):
     """Review E4: a core reset in mid-traffic, then the clearing pass.
 
-    Register reads sent while the core is in reset wait at the host port and reach the engine
-    as soon as the reset ends, during the 16-cycle pass or just after it, and must return the
-    cleared counts and the reset values. An event in the first cycle after the pass cannot be
+    The host port runs nothing before a sync, so the bench itself puts a read of QP 0's count on
+    the bus in the first cycle after the reset, inside the 16-cycle pass. The other counts and the
+    engine registers are then read through the host port behind a sync. Every read must return
+    the cleared counts and the reset values. An event in the first cycle after the pass cannot be
     made at this level, because the reset also clears the port addresses and every QP enable.
     After the set-up is written again, the first marked READ is counted once and answered at
     interval 1,023, with the pacing count saturated (EV_CNP_SENT info 1,024).
@@ -502,17 +504,24 @@ async def test_ecn_reset_clearing_pass(dut):
     assert await marked_reads(env, 0) >= 1
 
     env.tolerate_cut_frames()
-    reset = cocotb.start_soon(env.reset_domain("core", hold_ns=3000))
-    await Timer(1, unit="us")
-    env.host.resync()
     addresses = [reg.qp(0, qp, "QP_MARKED_READS") for qp in qps]
     addresses += [reg.engine(0, name) for name in ("MARKED_ACKS", "CNPS_SENT", "CNP_INTERVAL",
                                                    "ECN_CTRL")]
     addresses.append(reg.CYCLE_LO)
-    reads = cocotb.start_soon(env.host.read_many(addresses))
-    await FallingEdge(env.domain_reset_handle("core"))
-    values = await reads
-    await reset
+    count = arm_access(dut, addresses[0])
+    await env.reset_domain("core")
+    status, first, sent, answered = await access_result(dut, count, 50, "QP_MARKED_READS")
+    released = int(dut.hooks.last_reset_cycle.value) + 1
+    dut._log.info(f"QP_MARKED_READS of QP 0 on the bus in cycle {sent - released + 1} after the "
+                  f"reset, answered {answered - sent} cycles later")
+    assert sent == released and status == hp.STATUS_OK, \
+        f"QP_MARKED_READS of QP 0: status {status} for a read in cycle {sent - released + 1}"
+
+    env.host.resync()
+    commands = [(hp.OP_SYNC, {})] + [(hp.OP_READ, {"address": address}) for address in addresses[1:]]
+    replies = await env.host.transact(commands)
+    assert all(status == hp.STATUS_OK for status, _ in replies), f"replies {replies}"
+    values = [first] + [int.from_bytes(fields, "big") for _, fields in replies[1:]]
     dut._log.info(f"reads after the reset: {values}, the last at core cycle {values[-1]}")
     assert values[:-1] == [0, 0, 0, 0, 0, 0, 50, 1], f"after the core reset: {values[:-1]}"
 

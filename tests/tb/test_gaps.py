@@ -611,6 +611,7 @@ async def test_core_reset_during_mdio_frame(dut):
     env.forget_peers()
     await Timer(2, unit="us")
     env.host.resync()
+    await env.host.sync()
     assert value(probe.mdc_out) & 1 == 0 and value(probe.mdio_oe_n) & 1 == 1, \
         "MDC or MDIO driven after the reset"
     status = await env.host.read(reg.MDIO_STATUS)
@@ -766,6 +767,7 @@ async def lose_lock(dut, env, ports, mid_traffic):
     await sdram_initialized(env, inits, 1000)
     env.forget_peers()
     env.host.resync()
+    await env.host.sync()
     cycles = await env.host.read(reg.CYCLE_LO)
     elapsed = (now_ps() - release_ps) // CORE_PS
     assert elapsed - 500 < cycles <= elapsed, \
@@ -899,22 +901,28 @@ async def test_late_answers(dut):
 
 @cocotb.test()
 async def test_register_access_first_cycle_after_core_reset(dut):
-    """Register accesses that the bench puts on the bus in the first core cycle after a core
-    reset ends, one per reset: QP_CTRL of a QP of each engine, which the engine answers only
-    after its reset walk, an engine-wide register, the global ID and a per-QP write. Each must
-    complete within the bus limit with its value and an OK status."""
+    """Register accesses in the first cycles after a core reset ends, one per reset: QP_CTRL of a
+    QP of each engine, which the engine answers only after its reset walk, an engine-wide
+    register, the global ID and a per-QP write. Each must complete within the bus limit with its
+    value and an OK status.
+
+    The bench first puts each access on the bus in the first cycle after the reset. The host port
+    cannot send one that early, because it runs nothing before a sync, so each access is then sent
+    again from the host port right behind a sync pushed during the reset. It must reach the bus
+    inside the walk, and only the per-QP accesses may wait for the walk's end.
+    """
     env = await bring_up(dut)
     probe = hooks(dut)
     written = reg.qp(3, 11, "QP_RKEY")
-    cases = [(f"QP_CTRL of engine {engine} QP {qp}", reg.qp(engine, qp, "QP_CTRL"), False,
-              QP_CTRL_RESET) for engine, qp in ((0, 0), (1, 5), (2, 10), (3, 15))]
-    cases += [("TIMEOUT_US of engine 2", reg.engine(2, "TIMEOUT_US"), False, 1000),
-              ("ID", reg.ID, False, reg.ID_VALUE),
-              ("QP_RKEY of engine 3 QP 11", written, True, 0xC0DE_0311)]
+    cases = [(f"QP_CTRL of engine {engine} QP {qp}", engine, True, reg.qp(engine, qp, "QP_CTRL"),
+              False, QP_CTRL_RESET) for engine, qp in ((0, 0), (1, 5), (2, 10), (3, 15))]
+    cases += [("TIMEOUT_US of engine 2", 2, False, reg.engine(2, "TIMEOUT_US"), False, 1000),
+              ("ID", 0, False, reg.ID, False, reg.ID_VALUE),
+              ("QP_RKEY of engine 3 QP 11", 3, True, written, True, 0xC0DE_0311)]
     env.tolerate_cut_frames()
     env.forget_peers()
 
-    for what, address, write, expected in cases:
+    for what, _, _, address, write, expected in cases:
         count = arm_access(dut, address, write=write, data=expected if write else 0)
         await env.reset_domain("core")
         status, data, sent, answered = await access_result(dut, count, 50, what)
@@ -931,8 +939,50 @@ async def test_register_access_first_cycle_after_core_reset(dut):
             assert data == expected, f"{what}: 0x{data:08x}, expected 0x{expected:08x}"
 
     env.host.resync()
+    await env.host.sync()
     rkey = await env.host.read(written)
     assert rkey == 0xC0DE_0311, f"QP_RKEY 0x{rkey:08x} after a write in the first cycle"
+
+    # the same accesses from the host port, as early as it takes them
+    for what, engine, per_qp, address, write, expected in cases:
+        if write:
+            expected += 1
+            access = (hp.OP_WRITE, {"address": address, "data": expected})
+        else:
+            access = (hp.OP_READ, {"address": address})
+        reset = cocotb.start_soon(env.reset_domain("core"))
+        await edge_within(RisingEdge(dut.core_rst_seen), 1, "the core reset")
+        env.host.resync()
+        (sync_status, _), (status, fields) = await env.host.transact([(hp.OP_SYNC, {}), access])
+        await reset
+
+        # A reply that did not wait for the walk comes before the walk's last cycle is known.
+        await Timer(10, unit="us")
+        released = value(probe.last_reset_cycle) + 1
+        sent, answered = value(probe.bus_valid_cycle), value(probe.bus_ready_cycle)
+        walk_end = lane(probe.walk_last_cycle, engine, 64)
+        dut._log.info(f"{what}: from the host port on the bus {sent - released + 1} cycles "
+                      f"into the reset walk of {walk_end - released + 1}, answered "
+                      f"{answered - sent} cycles later with status {status}")
+        assert sync_status == hp.STATUS_OK, f"{what}: sync answered with status {sync_status}"
+        assert status == hp.STATUS_OK, f"{what}: status {status} from the host port"
+        assert walk_end - released + 1 >= 256, \
+            f"engine {engine}: reset walk of {walk_end - released + 1} cycles"
+        assert released <= sent <= walk_end, \
+            f"{what}: on the bus in cycle {sent}, outside the walk from {released} to {walk_end}"
+        if per_qp:
+            assert answered > walk_end, \
+                f"{what}: answered in cycle {answered}, before the walk ended in {walk_end}"
+        else:
+            assert answered <= walk_end, \
+                f"{what}: answered in cycle {answered}, after the walk ended in {walk_end}"
+        if not write:
+            data = int.from_bytes(fields, "big")
+            assert data == expected, f"{what}: 0x{data:08x} from the host port, expected " \
+                                     f"0x{expected:08x}"
+
+    rkey = await env.host.read(written)
+    assert rkey == 0xC0DE_0312, f"QP_RKEY 0x{rkey:08x} after a write from the host port"
 
 
 # trace capture

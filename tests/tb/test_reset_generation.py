@@ -67,6 +67,7 @@ async def check_after_burst(dut, env, count, before):
     await Timer(30, unit="us")
     env.forget_peers()
     env.host.resync()
+    await env.host.sync()
     dropped = await env.host.read(reg.XBAR_GEN_DROPPED)
     outstanding = await env.host.read(reg.XBAR_OUTSTANDING)
     stale = int(checks.completions_stale.value) - before[1]

@@ -35,6 +35,16 @@ async def next_acknowledge(env, peer, timeout_us=400.0):
     return peer.acknowledges.pop(0)
 
 
+async def first_commands_after_reset(env):
+    """An ID read whose start code is the first byte after a reset is refused, and the same read
+    behind a sync runs."""
+    replies = await env.host.transact([(hp.OP_READ, {"address": reg.ID}), (hp.OP_SYNC, {}),
+                                  (hp.OP_READ, {"address": reg.ID})])
+    expected = [(hp.STATUS_NOT_SYNCHRONIZED, b""), (hp.STATUS_OK, b""),
+                (hp.STATUS_OK, reg.ID_VALUE.to_bytes(4, "big"))]
+    assert replies == expected, f"replies {replies}, expected {expected}"
+
+
 async def expect_silence(env, port, time_us):
     count = len(env.phys[port].frames)
     await env.run_for(time_us)
@@ -555,6 +565,7 @@ async def test_host_port_resync(dut):
     await Timer(3, unit="us")
     env.host.resync()
     await env.usb.write(bytes([0x00, 0x00, 0x08, 0x12, 0x34, 0x56, 0x78, 0x01]))
+    await env.host.sync()
     await env.host.write(reg.SCRATCH, 0xA5A5_0001)
     assert await env.host.read(reg.SCRATCH) == 0xA5A5_0001
     events = await env.host.read(reg.RESET_EVENTS)
@@ -639,6 +650,7 @@ async def test_reset_usb_mid_traffic(dut):
     await Timer(3, unit="us")
     env.host.resync()
     await env.wait_idle()
+    await env.host.sync()
     assert await env.host.read(reg.ID) == reg.ID_VALUE
 
 
@@ -665,7 +677,7 @@ async def test_reset_usb_first_cycle(dut):
     task = cocotb.start_soon(env.reset_domain("usb"))
     await FallingEdge(env.domain_reset_handle("usb"))
     env.host.resync()
-    assert await env.host.read(reg.ID) == reg.ID_VALUE
+    await first_commands_after_reset(env)
     await task
 
 
@@ -680,7 +692,7 @@ async def test_reset_core_first_cycle(dut):
     env.flush(peer)
     await FallingEdge(env.domain_reset_handle("core"))
     env.host.resync()
-    assert await env.host.read(reg.ID) == reg.ID_VALUE
+    await first_commands_after_reset(env)
     await task
     await env.run_for(20)
     env.forget_peers()
