@@ -171,8 +171,18 @@ class Env:
         for phy in self.phys:
             cocotb.start_soon(self._watch_mdio(phy))
 
-    async def power_on(self) -> None:
-        """Board reset with the button, then wait until both SDRAMs are initialized."""
+    def start_board(self) -> None:
+        """Models started, receive clocks running, links up, no reset forced, no USB stalls."""
+        self.start()
+        for phy in self.phys:
+            phy.start_clock()
+            phy.set_link(True)
+        self.dut.reset_force.value = 0
+        self.usb.set_stalls(0, 0)
+
+    async def press_reset_button(self) -> None:
+        """Board reset with the button, then wait until both SDRAMs are initialized. The host
+        port is left not synchronized."""
         starts = [sdram.initializations() for sdram in self.sdrams]
         self.dut.reset_button_n.value = 0
         await Timer(2, unit="us")
@@ -183,6 +193,10 @@ class Env:
                 raise TestbenchError("SDRAMs not initialized 2 ms after reset")
             await Timer(10, unit="us")
         self.host.resync()
+
+    async def power_on(self) -> None:
+        """Board reset, then the sync and a check of the ID register."""
+        await self.press_reset_button()
         await self.host.sync()
         identity = await self.host.read(reg.ID)
         if identity != reg.ID_VALUE:
@@ -447,12 +461,7 @@ async def bring_up(dut, ports=(0,), qps=(0,), settings: Optional[QpSettings] = N
                    retry_limit: int = 7) -> Env:
     """Start the models, reset, configure the bridges and the QPs through the host port."""
     env = Env(dut)
-    env.start()
-    for phy in env.phys:
-        phy.start_clock()
-        phy.set_link(True)
-    dut.reset_force.value = 0
-    env.usb.set_stalls(0, 0)
+    env.start_board()
     env.tolerate_cut_frames()
     if not _board["powered"]:
         await env.power_on()

@@ -85,20 +85,6 @@ async def sync(env) -> None:
     await env.host.sync()
 
 
-async def power_on_silent(env) -> None:
-    """Board reset with the button, then the SDRAMs' initialization, with no command sent."""
-    starts = [sdram.initializations() for sdram in env.sdrams]
-    env.dut.reset_button_n.value = 0
-    await Timer(2, unit="us")
-    env.dut.reset_button_n.value = 1
-    deadline = now_ps() + 2_000_000_000
-    while any(sdram.initializations() == start for sdram, start in zip(env.sdrams, starts)):
-        if now_ps() > deadline:
-            raise TestbenchError("SDRAMs not initialized 2 ms after reset")
-        await Timer(10, unit="us")
-    env.host.resync()
-
-
 async def prepared(env, address: int, length: int) -> bytes:
     """Host bytes at address with random contents loaded into the SDRAM models."""
     env.prepare_memory(address, length)
@@ -136,13 +122,8 @@ async def test_sync_after_power_on(dut):
     bytes under the load read back unchanged after the sync, and no host read is issued. A load
     is refused as soon as its opcode and tag are in, and the rest of its frame is discarded."""
     env = Env(dut)
-    env.start()
-    for phy in env.phys:
-        phy.start_clock()
-        phy.set_link(True)
-    dut.reset_force.value = 0
-    env.usb.set_stalls(0, 0)
-    await power_on_silent(env)
+    env.start_board()
+    await env.press_reset_button()
     mark_board_dirty()
     probe = hooks(dut)
     address = READ_AREA

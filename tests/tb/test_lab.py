@@ -196,29 +196,14 @@ class Lab:
 _board = {"powered": False}
 
 
-async def power_on(env: Env) -> None:
-    starts = [sdram.initializations() for sdram in env.sdrams]
-    env.dut.reset_button_n.value = 0
-    await Timer(2, unit="us")
-    env.dut.reset_button_n.value = 1
-    await env.wait_until(lambda: all(sdram.initializations() != start
-                                     for sdram, start in zip(env.sdrams, starts)),
-                         2000, "both SDRAMs initialized", step_us=10)
-
-
 async def lab_up(dut, ports=()):
     """Board reset (the button the first time, a core reset after that), then the package.
     The given ports get their addresses and an enabled engine."""
     env = Env(dut)
-    env.start()
-    for phy in env.phys:
-        phy.start_clock()
-        phy.set_link(True)
-    dut.reset_force.value = 0
-    env.usb.set_stalls(0, 0)
+    env.start_board()
     env.tolerate_cut_frames()
     if not _board["powered"]:
-        await power_on(env)
+        await env.press_reset_button()
         _board["powered"] = True
     else:
         await env.reset_domain("core")

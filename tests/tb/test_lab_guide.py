@@ -11,7 +11,6 @@ from typing import List, NamedTuple, Optional
 
 import cocotb
 from cocotb.task import bridge
-from cocotb.triggers import Timer
 
 from board import TestbenchError, now_ps
 from env import Env, QpPeer, QpSettings
@@ -134,16 +133,6 @@ def derived_load_ns(address: int, data: bytes) -> float:
 
 # board
 
-async def power_on(env: Env) -> None:
-    starts = [sdram.initializations() for sdram in env.sdrams]
-    env.dut.reset_button_n.value = 0
-    await Timer(2, unit="us")
-    env.dut.reset_button_n.value = 1
-    await env.wait_until(lambda: all(sdram.initializations() != start
-                                     for sdram, start in zip(env.sdrams, starts)),
-                         2000, "both SDRAMs initialized", step_us=10)
-
-
 class Guide:
     """The simulated board and the work that the guide leaves to the lab."""
 
@@ -239,16 +228,11 @@ async def test_lab_guide(dut):
         raise TestbenchError(f"{GUIDE}: no command after the prompt {PROMPT!r}")
 
     env = Env(dut)
-    env.start()
-    for phy in env.phys:
-        phy.start_clock()
-        phy.set_link(True)
-    dut.reset_force.value = 0
-    env.usb.set_stalls(0, 0)
+    env.start_board()
 
     # The host port stays unsynchronized, as after a real power-on, so the guide's first command
     # meets the not-synchronized status.
-    await power_on(env)
+    await env.press_reset_button()
     await env.settle()
     guide = Guide(env)
 
