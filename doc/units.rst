@@ -83,14 +83,16 @@ Module                              Ports and behaviour
                                     is the registered enable that the gated flops use as CE.
 ``prim_clock_div #(DIVIDE)``        ``clk, rst, tick``. One-cycle ``tick`` every ``DIVIDE`` cycles.
 ``prim_ram_sdp``                    ``#(WIDTH, DEPTH, BYTE_WIDTH, READ_LATENCY, NO_COLLISION,
-                                    BLOCK)``: simple dual port, one clock: ``clk,
+                                    BLOCK, DISTRIBUTED)``: simple dual port, one clock: ``clk,
                                     write_enable, write_byte_enable, write_address,
                                     write_data, read_enable, read_clear, read_address,
                                     read_data``. ``READ_LATENCY`` 1 or 2 (output
                                     register). Write and read of one address in one cycle return
                                     the old data, unless ``NO_COLLISION`` is set for a user that
                                     never does it (simulation reports it). With it, ``BLOCK`` asks
-                                    for a block RAM where the tools would choose LUT RAM.
+                                    for a block RAM where the tools would choose LUT RAM, and
+                                    ``DISTRIBUTED`` for LUT RAM where they would choose a block
+                                    RAM.
                                     ``read_clear`` zeroes the read word in place of a read and
                                     maps onto the block RAM's output reset.
 ``prim_ram_dc #(WIDTH, DEPTH)``     Dual clock, one write and one read port, for FIFOs.

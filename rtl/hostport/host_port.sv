@@ -238,7 +238,7 @@ module host_port
   end
 
   prim_ram_sdp #(
-    .WIDTH(64), .DEPTH(64), .BYTE_WIDTH(64), .NO_COLLISION(1'b1), .BLOCK(1'b1)
+    .WIDTH(64), .DEPTH(64), .BYTE_WIDTH(64), .NO_COLLISION(1'b1), .DISTRIBUTED(1'b1)
   ) read_buffer (
     .clk              (clk),
     .write_enable     (completion_take && read_pending),

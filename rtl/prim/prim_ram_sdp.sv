@@ -6,6 +6,7 @@ module prim_ram_sdp #(
   parameter int READ_LATENCY = 1,
   parameter bit NO_COLLISION = 1'b0,
   parameter bit BLOCK        = 1'b0,
+  parameter bit DISTRIBUTED  = 1'b0,
   localparam int ADDR_W      = (DEPTH > 1) ? $clog2(DEPTH) : 1,
   localparam int BYTES       = (WIDTH + BYTE_WIDTH - 1) / BYTE_WIDTH
 ) (
@@ -34,6 +35,29 @@ module prim_ram_sdp #(
       // flip-flops or LUT RAM. A deep table in LUT RAM needs a wide read multiplexer, and a
       // wide one spreads its read address over many RAM slices.
       (* no_rw_check, ram_style = "block" *) logic [WIDTH-1:0] memory [DEPTH];
+
+      always_ff @(posedge clk) begin
+        for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+          if (write_enable && write_byte_enable[bit_index / BYTE_WIDTH])
+            memory[write_address][bit_index] <= write_data[bit_index];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (read_clear)       read_word <= '0;
+        else if (read_enable) read_word <= memory[read_address];
+      end
+
+`ifndef SYNTHESIS
+      always @(posedge clk) begin
+        if (write_enable && |write_byte_enable && read_enable && write_address == read_address)
+          $error("prim_ram_sdp: read and write of address %0d in one cycle", read_address);
+      end
+`endif
+    end else if (NO_COLLISION && DISTRIBUTED) begin : g_unchecked_distributed
+      // DISTRIBUTED keeps a small buffer out of the block RAM rows, which the engines fill, so
+      // that it does not pull its unit's logic toward a row (LUT RAM on the FPGA).
+      (* no_rw_check, ram_style = "distributed" *) logic [WIDTH-1:0] memory [DEPTH];
 
       always_ff @(posedge clk) begin
         for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
