@@ -42,10 +42,14 @@ module host_xbar
   output host_cpl_t                   completion_b,
   output logic [1:0]                  host_gen,
 
-  // host port completions, from either channel
-  output logic                        host_port_completion_valid,
-  input  logic                        host_port_completion_ready,
-  output host_cpl_t                   host_port_completion,
+  // host port memory read: its beats are kept in a buffer here, and the host port reads the
+  // bytes back one at a time, each in the cycle after its address
+  output logic                        host_port_beat_valid,
+  output logic                        host_port_beat_last,
+  output logic                        host_port_beat_failed,
+  input  logic                        host_port_byte_read,
+  input  logic [8:0]                  host_port_byte_address,
+  output logic [7:0]                  host_port_byte,
 
   // status
   output logic [8:0]                  outstanding_a,
@@ -360,11 +364,45 @@ module host_xbar
 
   // The host port has one read outstanding, so only one channel holds its beats at a time.
   // Channel A still goes first should both hold one.
-  assign host_port_ready[0] = host_port_completion_ready;
-  assign host_port_ready[1] = host_port_completion_ready && !held_target[0][NUM_PORTS];
+  assign host_port_ready[0] = 1'b1;
+  assign host_port_ready[1] = !held_target[0][NUM_PORTS];
 
-  assign host_port_completion_valid = held_target[0][NUM_PORTS] || held_target[1][NUM_PORTS];
-  assign host_port_completion       = held_target[0][NUM_PORTS] ? held[0] : held[1];
+  // host port read buffer
+  // The beats stay here, beside the completion registers that also feed the engines, and only a
+  // byte a cycle goes to the host port. With the 64-bit beats wired to the host port, the placer
+  // pulled these registers toward the USB pins and spread engine 3 around its RAM row.
+  host_cpl_t   host_beat;
+  logic [63:0] buffer_word;
+  logic [2:0]  byte_lane;
+
+  assign host_beat             = held_target[0][NUM_PORTS] ? held[0] : held[1];
+  assign host_port_beat_valid  = held_target[0][NUM_PORTS] || held_target[1][NUM_PORTS];
+  assign host_port_beat_last   = host_beat.last;
+  assign host_port_beat_failed = host_beat.status != CPL_OK;
+
+  prim_ram_sdp #(
+    .WIDTH(64), .DEPTH(64), .BYTE_WIDTH(64), .NO_COLLISION(1'b1), .DISTRIBUTED(1'b1)
+  ) host_port_buffer (
+    .clk              (clk),
+    .write_enable     (host_port_beat_valid && host_beat.status == CPL_OK),
+    .write_byte_enable(1'b1),
+    .write_address    (host_beat.offset),
+    .write_data       (host_beat.data),
+    .read_enable      (host_port_byte_read),
+    .read_clear       (1'b0),
+    .read_address     (host_port_byte_address[8:3]),
+    .read_data        (buffer_word)
+  );
+
+  always_ff @(posedge clk)
+    if (host_port_byte_read) byte_lane <= host_port_byte_address[2:0];
+
+  // lane i holds the byte at address {beat, i}
+  assign host_port_byte = buffer_word[8 * byte_lane +: 8];
+
+  // Aligned reads fill every lane, and the tag is checked where the read is granted.
+  logic unused_beat_fields;
+  assign unused_beat_fields = ^{host_beat.tag, host_beat.gen, host_beat.be};
 
   assign completion_a  = held[0];
   assign completion_b  = held[1];

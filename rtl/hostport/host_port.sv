@@ -35,10 +35,13 @@ module host_port
   output host_req_t   load_request,
   input  logic        load_pending,
 
-  // memory read completions
-  input  logic        completion_valid,
-  output logic        completion_ready,
-  input  host_cpl_t   completion
+  // memory read beats, kept in the crossbar's buffer and read back a byte at a time
+  input  logic        beat_valid,
+  input  logic        beat_last,
+  input  logic        beat_failed,
+  output logic        byte_read,
+  output logic [8:0]  byte_address,
+  input  logic [7:0]  byte_data
 );
 
   localparam logic [7:0] START  = 8'h7E;
@@ -77,7 +80,6 @@ module host_port
     MEMORY_REQUEST,
     MEMORY_WAIT,
     MEMORY_FETCH,
-    MEMORY_SEND,
     REPLY,
     DRAIN
   } state_t;
@@ -119,6 +121,8 @@ module host_port
   logic [9:0]  read_count;
   logic        read_failed;
   logic [6:0]  send_beat;
+  logic [3:0]  fetch_count;
+  logic [55:0] fetch_bytes;
 
   assign fields_next = {fields, in_byte};
 
@@ -144,11 +148,6 @@ module host_port
                        && (11'(load_start[8:0]) + load_count[10:0]) <= 11'd512;
   assign trace_ok    = trace_count != 16'd0 && (17'(trace_first) + 17'(trace_count)) <= 17'd4096;
   assign trace_last  = 12'(trace_first + trace_count - 16'd1);
-
-  // lane 0 holds the lowest address and leaves first
-  function automatic logic [63:0] address_order(input logic [63:0] lanes);
-    for (int i = 0; i < 8; i++) address_order[63 - 8 * i -: 8] = lanes[8 * i +: 8];
-  endfunction
 
   function automatic logic [3:0] field_bytes(input logic [7:0] code);
     case (code)
@@ -220,36 +219,18 @@ module host_port
     end
   end
 
-  // host read and its completions
-  // The read is open from the crossbar's accept to the beat with last set. Every beat is written
-  // at its offset, so the beats may arrive in any order.
-  logic        completion_take;
-  logic        buffer_read;
-  logic [63:0] buffer_data;
-
-  assign completion_ready = !rst;
-  assign completion_take  = completion_valid && completion_ready;
-  assign buffer_read      = state == MEMORY_FETCH || state == MEMORY_SEND;
+  // host read and its beats
+  // The read is open from the crossbar's accept to the beat with last set. The crossbar writes
+  // every beat at its offset, so the beats may arrive in any order, and the reply fetches the
+  // bytes back in address order, eight before each burst of eight.
+  assign byte_read    = state == MEMORY_FETCH && !fetch_count[3];
+  assign byte_address = {send_beat[5:0], fetch_count[2:0]};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                                           read_pending <= 1'b0;
     else if (load_valid && load_ready && request_read) read_pending <= 1'b1;
-    else if (completion_take && completion.last)       read_pending <= 1'b0;
+    else if (beat_valid && beat_last)                  read_pending <= 1'b0;
   end
-
-  prim_ram_sdp #(
-    .WIDTH(64), .DEPTH(64), .BYTE_WIDTH(64), .NO_COLLISION(1'b1), .DISTRIBUTED(1'b1)
-  ) read_buffer (
-    .clk              (clk),
-    .write_enable     (completion_take && read_pending),
-    .write_byte_enable(1'b1),
-    .write_address    (completion.offset),
-    .write_data       (completion.data),
-    .read_enable      (buffer_read),
-    .read_clear       (1'b0),
-    .read_address     (send_beat[5:0]),
-    .read_data        (buffer_data)
-  );
 
   // command sequencer
   task automatic reply_status(input logic [7:0] status);
@@ -285,6 +266,7 @@ module host_port
       lane           <= '0;
       trace_left     <= '0;
       trace_word     <= '0;
+      fetch_count    <= '0;
     end else begin
       bus_valid <= 1'b0;
       if (take) escaped <= !in_start && !escaped && in_data == ESCAPE;
@@ -501,35 +483,36 @@ module host_port
           end
 
           MEMORY_WAIT: begin
-            if (completion_take && completion.status != CPL_OK) read_failed <= 1'b1;
-            if (completion_take && completion.last) begin
+            if (beat_valid && beat_failed) read_failed <= 1'b1;
+            if (beat_valid && beat_last) begin
               send_data      <= {START, tag,
-                                 read_failed || completion.status != CPL_OK ? STATUS_READ_FAILED
-                                                                            : STATUS_OK,
+                                 read_failed || beat_failed ? STATUS_READ_FAILED : STATUS_OK,
                                  48'h0};
               send_left      <= 4'd3;
               send_first_raw <= 1'b1;
               send_beat      <= '0;
-              if (read_failed || completion.status != CPL_OK) after_send <= HUNT;
-              else                                            after_send <= MEMORY_FETCH;
+              fetch_count    <= '0;
+              if (read_failed || beat_failed) after_send <= HUNT;
+              else                            after_send <= MEMORY_FETCH;
               state          <= REPLY;
             end
           end
 
+          // Each byte arrives in the cycle after its address, so the eighth is taken in the
+          // ninth cycle together with the other seven.
           MEMORY_FETCH: begin
-            send_beat <= send_beat + 1'b1;
-            state     <= MEMORY_SEND;
-          end
-
-          // The buffer already reads the next beat while this one goes out.
-          MEMORY_SEND: begin
-            send_data      <= {address_order(buffer_data), 8'h0};
-            send_left      <= 4'd8;
-            send_first_raw <= 1'b0;
-            send_beat      <= send_beat + 1'b1;
-            if (send_beat == 7'(read_count[9:3])) after_send <= HUNT;
-            else                                  after_send <= MEMORY_SEND;
-            state          <= REPLY;
+            fetch_count <= fetch_count + 1'b1;
+            if (fetch_count != 4'd0) fetch_bytes <= {fetch_bytes[47:0], byte_data};
+            if (fetch_count[3]) begin
+              send_data      <= {fetch_bytes, byte_data, 8'h0};
+              send_left      <= 4'd8;
+              send_first_raw <= 1'b0;
+              send_beat      <= send_beat + 1'b1;
+              fetch_count    <= '0;
+              if (send_beat + 1'b1 == 7'(read_count[9:3])) after_send <= HUNT;
+              else                                         after_send <= MEMORY_FETCH;
+              state          <= REPLY;
+            end
           end
 
           REPLY: begin
@@ -566,24 +549,11 @@ module host_port
     load_request.wbe   = 8'hFF;
   end
 
-  logic unused_gen;
-  assign unused_gen = completion.gen;
-
 `ifndef SYNTHESIS
-  // completions of the one read
-  always @(posedge clk) begin
-    if (completion_valid && !read_pending)
-      $error("host_port: completion of tag 0x%03x with no read outstanding", completion.tag);
-    if (completion_valid && read_pending) begin
-      if (completion.tag != HOST_PORT_TAG)
-        $error("host_port: completion of tag 0x%03x", completion.tag);
-      if (completion.status == CPL_OK && 10'({completion.offset, 3'd0}) >= read_count)
-        $error("host_port: beat offset %0d beyond a read of %0d bytes", completion.offset,
-               read_count);
-      if (completion.status == CPL_OK && completion.be != 8'hFF)
-        $error("host_port: beat with byte enables %h", completion.be);
-    end
-  end
+  // beats of the one read
+  always @(posedge clk)
+    if (beat_valid && !read_pending)
+      $error("host_port: memory read beat with no read outstanding");
 `endif
 
 endmodule

@@ -124,9 +124,12 @@ module rdma_core
   logic [NUM_PORTS-1:0]        completion_b_ready;
   host_cpl_t                   completion_b;
   logic [1:0]                  host_gen;
-  logic                        host_port_completion_valid;
-  logic                        host_port_completion_ready;
-  host_cpl_t                   host_port_completion;
+  logic                        host_port_beat_valid;
+  logic                        host_port_beat_last;
+  logic                        host_port_beat_failed;
+  logic                        host_port_byte_read;
+  logic [8:0]                  host_port_byte_address;
+  logic [7:0]                  host_port_byte;
   logic [8:0]                  outstanding_a;
   logic [8:0]                  outstanding_b;
   logic [31:0]                 failed_count;
@@ -273,9 +276,12 @@ module rdma_core
     .completion_b_ready         (completion_b_ready),
     .completion_b               (completion_b),
     .host_gen                   (host_gen),
-    .host_port_completion_valid (host_port_completion_valid),
-    .host_port_completion_ready (host_port_completion_ready),
-    .host_port_completion       (host_port_completion),
+    .host_port_beat_valid       (host_port_beat_valid),
+    .host_port_beat_last        (host_port_beat_last),
+    .host_port_beat_failed      (host_port_beat_failed),
+    .host_port_byte_read        (host_port_byte_read),
+    .host_port_byte_address     (host_port_byte_address),
+    .host_port_byte             (host_port_byte),
     .outstanding_a              (outstanding_a),
     .outstanding_b              (outstanding_b),
     .failed_count               (failed_count),
@@ -323,9 +329,12 @@ module rdma_core
     .load_ready       (load_ready),
     .load_request     (load_request),
     .load_pending     (load_pending),
-    .completion_valid (host_port_completion_valid),
-    .completion_ready (host_port_completion_ready),
-    .completion       (host_port_completion)
+    .beat_valid       (host_port_beat_valid),
+    .beat_last        (host_port_beat_last),
+    .beat_failed      (host_port_beat_failed),
+    .byte_read        (host_port_byte_read),
+    .byte_address     (host_port_byte_address),
+    .byte_data        (host_port_byte)
   );
 
   reg_bus decoder (

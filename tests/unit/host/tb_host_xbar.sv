@@ -32,9 +32,10 @@ module tb_host_xbar;
   logic [NUM_PORTS-1:0]      completion_a_ready = '1;
   logic [NUM_PORTS-1:0]      completion_b_ready = '1;
   host_cpl_t                 completion_a, completion_b;
-  logic                      host_port_completion_valid;
-  logic                      host_port_completion_ready = 1'b1;
-  host_cpl_t                 host_port_completion;
+  logic                      host_port_beat_valid, host_port_beat_last, host_port_beat_failed;
+  logic                      host_port_byte_read = 1'b0;
+  logic [8:0]                host_port_byte_address = '0;
+  logic [7:0]                host_port_byte;
   logic [1:0]                host_gen;
   logic [8:0]                outstanding_a, outstanding_b;
   logic [31:0]               failed_count, gen_dropped_count;
@@ -62,7 +63,8 @@ module tb_host_xbar;
     .channel_completion_valid, .channel_completion_ready, .channel_completion, .bridge_reset,
     .completion_a_valid, .completion_a_ready, .completion_a,
     .completion_b_valid, .completion_b_ready, .completion_b,
-    .host_port_completion_valid, .host_port_completion_ready, .host_port_completion, .host_gen,
+    .host_port_beat_valid, .host_port_beat_last, .host_port_beat_failed, .host_port_byte_read,
+    .host_port_byte_address, .host_port_byte, .host_gen,
     .outstanding_a, .outstanding_b, .failed_count, .failed_clear,
     .gen_dropped_count, .gen_dropped_clear
   );
@@ -161,18 +163,55 @@ module tb_host_xbar;
           && int'(channel_request[c].tag) == HOST_TAG && !channel_request[c].write)
         host_passed++;
 
+  // The beat is checked as the crossbar writes it into its read buffer, and every lane of each
+  // good beat is then read back through the byte port, in cycles without a beat, and compared
+  // with the last beat written at that offset.
+  logic [63:0] host_shadow [64];
+  logic [8:0]  host_lanes [$];
+
   always @(posedge core_clk) begin
-    if (!xbar_rst && host_port_completion_valid && host_port_completion_ready) begin
+    if (!xbar_rst && host_port_beat_valid) begin
       host_beats++;
-      if (int'(host_port_completion.tag) != HOST_TAG) begin
+      if (int'(dut.host_beat.tag) != HOST_TAG) begin
         errors++;
-        $display("%0t tag %0d delivered to the host port", $realtime, host_port_completion.tag);
+        $display("%0t tag %0d delivered to the host port", $realtime, dut.host_beat.tag);
       end else begin
-        if (host_port_completion.status == CPL_FAILED && busy[HOST_TAG]) host_failed++;
-        check_beat(host_port_completion, 0);
+        if (host_port_beat_failed != (dut.host_beat.status != CPL_OK)
+            || host_port_beat_last != dut.host_beat.last) begin
+          errors++;
+          $display("%0t host port beat flags differ from the beat", $realtime);
+        end
+        if (dut.host_beat.status == CPL_FAILED && busy[HOST_TAG]) host_failed++;
+        if (dut.host_beat.status == CPL_OK) begin
+          host_shadow[dut.host_beat.offset] = dut.host_beat.data;
+          for (int lane = 0; lane < 8; lane++) host_lanes.push_back({dut.host_beat.offset, 3'(lane)});
+        end
+        check_beat(dut.host_beat, 0);
       end
     end
-    host_port_completion_ready <= stall_completions ? 1'($urandom()) : 1'b1;
+  end
+
+  initial begin
+    bit         checking;
+    logic [7:0] expected;
+    logic [8:0] address;
+    checking = 1'b0;
+    forever begin
+      @(negedge core_clk);
+      if (checking && host_port_byte !== expected) begin
+        errors++;
+        $display("%0t read buffer byte %0d reads %h, expected %h", $realtime, address,
+                 host_port_byte, expected);
+      end
+      checking = 1'b0;
+      if (host_lanes.size() != 0 && !host_port_beat_valid && !xbar_rst) begin
+        address  = host_lanes.pop_front();
+        expected = host_shadow[address[8:3]][8 * address[2:0] +: 8];
+        checking = 1'b1;
+      end
+      host_port_byte_read    <= checking;
+      host_port_byte_address <= address;
+    end
   end
 
   task automatic check_channel(input host_cpl_t value, input int e, input bit channel);

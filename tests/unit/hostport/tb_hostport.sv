@@ -87,13 +87,28 @@ module tb_hostport #(
   logic             completion_ready;
   host_cpl_t        completion = '0;
 
+  // the crossbar's read buffer: beats written at their offsets, a byte read back a cycle later
+  logic [63:0]      read_buffer [64];
+  logic             byte_read;
+  logic [8:0]       byte_address;
+  logic [7:0]       byte_data;
+
+  assign completion_ready = !core_rst;
+
+  always @(posedge core_clk) begin
+    if (completion_valid && completion_ready && completion.status == CPL_OK)
+      read_buffer[completion.offset] <= completion.data;
+    if (byte_read) byte_data <= read_buffer[byte_address[8:3]][8 * byte_address[2:0] +: 8];
+  end
+
   host_port command_engine (
     .clk(core_clk), .rst(core_rst), .usb_reset(usb_reset_seen),
     .in_valid(port_in_valid), .in_ready(port_in_ready), .in_data(port_in_data),
     .out_valid(host_tx_valid), .out_ready(host_tx_ready), .out_data(host_tx_data),
     .bus_valid, .bus_write, .bus_address, .bus_write_data, .bus_ready, .bus_read_data,
     .bus_error, .load_valid, .load_ready, .load_request, .load_pending,
-    .completion_valid, .completion_ready, .completion
+    .beat_valid(completion_valid && completion_ready), .beat_last(completion.last),
+    .beat_failed(completion.status != CPL_OK), .byte_read, .byte_address, .byte_data
   );
 
   logic             global_valid, global_ready, global_error;
