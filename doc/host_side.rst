@@ -55,16 +55,21 @@ requester. The ready is low in the first cycle after a core reset and rises in t
 
 Completions come from the two completion FIFO heads. The crossbar sends each beat whose
 ``tag[8]`` is 0 to the engine named by ``tag[7:6]``, on that channel's intake, and each beat whose
-``tag[8]`` is 1 to the host port, one beat per channel per cycle. An engine accepts a beat on each
-intake, and the host port a beat on its one input, in every cycle outside reset, so no receiver
+``tag[8]`` is 1 into the host port's read buffer, one beat per channel per cycle. An engine
+accepts a beat on each intake, and the buffer a beat in every cycle outside reset, so no receiver
 holds up the others.
 
 The host port's memory read uses tag 0x100, which no engine owns. The engines keep their 64 tags
 each as ``{0, engine, index}``, so ``tag[8]`` alone tells the crossbar where a completion goes.
 The host port has one memory read outstanding at a time, on one channel because it never crosses
-a 512-byte boundary, and its beats therefore never come from both channels in one cycle. It writes
-each beat at its offset into a buffer of its own and replies once the last beat has arrived
-(Interface description, Host port byte protocol).
+a 512-byte boundary, and its beats therefore never come from both channels in one cycle. The
+crossbar writes each beat at its offset into a 512-byte buffer (LUT RAM) and passes the host port
+only the beat's ``last`` flag and whether it failed. Once the last beat has arrived, the host port
+reads the bytes back one a cycle, each in the cycle after its address, and sends the reply
+(Interface description, Host port byte protocol). The buffer sits in the crossbar because its
+writes share the completion registers that feed the engines. With the 64-bit beats wired to the
+host port instead, the placer pulled those registers toward the USB pins and spread engine 3
+(run record Release 1.3, release run one).
 
 Generation bits and failed completions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -350,10 +350,10 @@ bit 9) serves the command. Outside these limits the reply is status 0x02 and not
 
 The host port issues one host read (``host_req_t`` with write 0, len = count, addr = address and
 tag 0x100) through the crossbar's host-port source, which also carries the load beats (Host side,
-Crossbar). It writes each completion beat at its offset into a 512-byte buffer, so the order in
-which the beats arrive does not matter. Once the beat with ``last`` set has arrived, it replies
-with status 0x00 and the bytes in address order if every beat had status CPL_OK, and with status
-0x04 and no data otherwise. A read at or above 0x0800_0000, beyond the 128 MB of the two
+Crossbar). The crossbar writes each completion beat at its offset into a 512-byte buffer, so the
+order in which the beats arrive does not matter. Once the beat with ``last`` set has arrived, the
+host port replies with status 0x00 and the bytes in address order, which it reads back from that
+buffer, if every beat had status CPL_OK, and with status 0x04 and no data otherwise. A read at or above 0x0800_0000, beyond the 128 MB of the two
 channels, gets a CPL_ERROR beat from its bridge, and a read on a channel whose bridge is reset
 gets a CPL_FAILED beat from the crossbar (Where requests meet), so both end in status 0x04.
 

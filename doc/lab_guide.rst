@@ -422,18 +422,21 @@ Part of one 512-byte memory read                     Time
 command, 9 bytes at the burst rate                   0.3 us
 host read, BRIDGE latency 0: SDRAM read of 128       about 2 us
 words in about 135 clk125 cycles, then 64 beats
-into the host port at one per core cycle
-reply, 515 bytes and 4 escapes at 8 bytes per        13.0 us
-10 core cycles
-total                                                about 15.3 us
+into the crossbar's buffer at one per core cycle
+reply, 515 bytes and 4 escapes at 8 bytes per        23.2 us
+18 core cycles
+total                                                about 25.5 us
 ===================================================  =============
 
-The reply sets the pace. The host port spends one cycle fetching each beat from its buffer and
-one returning to it, so it sends 8 bytes in 10 core cycles (40 MB/s), and the FPGA serves a read
-in about 15.3 us, 33 MB/s. A BRIDGE latency adds its cycles to the host read. The guide test's
-compare of 65,536 bytes took 2,087.5 us of simulated time for its 128 reads, 16.3 us each
-(31.4 MB/s). The remaining microsecond lies in the host read, which the table only estimates,
+The reply sets the pace. The host port reads the eight bytes of a beat back from the crossbar's
+buffer one a cycle, which takes nine cycles, sends them in eight and spends one returning to the
+next beat, so it sends 8 bytes in 18 core cycles (22 MB/s), and the FPGA serves a read in about
+25.5 us, 20 MB/s. A BRIDGE latency adds its cycles to the host read. The guide test's compare of
+65,536 bytes took 3,395.4 us of simulated time for its 128 reads on 9760051, 26.5 us each
+(19.3 MB/s). The remaining microsecond lies in the host read, which the table only estimates,
 and in the clock crossings and the USB chip model's hand-off of the reply, which it leaves out.
+The byte-wide read back halves the FPGA's read rate against a 64-bit one, which costs nothing on
+the board, where the USB latency below sets the rate.
 
 On the board each read waits for the USB. The FT232H sends the first 510 bytes of the 519-byte
 reply in a full USB packet and holds the last 9 until its latency timer expires, 1 ms (A). The

@@ -229,8 +229,8 @@ Host side
 
 ``host_xbar`` (core): four engine request ports and the host port's request port (load writes and
 memory reads) to two channels by address bit 9, round robin. Completions from the two completion
-FIFOs (108 bits wide) go to the engine named by tag[7:6], on that channel's intake, or to the host
-port's completion output when tag[8] is set. It keeps a mask of outstanding read tags per channel,
+FIFOs (108 bits wide) go to the engine named by tag[7:6], on that channel's intake, or into the
+host port's 512-byte read buffer when tag[8] is set, which the host port reads a byte at a time. It keeps a mask of outstanding read tags per channel,
 the host port's tag 0x100 included, and a generation bit per channel that survives a core reset
 (reset by power-on only) and toggles at every core reset and every reset of that channel's bridge.
 It drops completions whose generation bit differs. On a synchronized bridge-reset indication it
@@ -258,8 +258,9 @@ Host port and register bus
 between the chip and two byte FIFOs (block RAM, usb_clk to core and core to usb_clk).
 
 ``host_port`` (core): the command engine. It parses the byte protocol of the interface description,
-masters the register bus, issues memory-load writes and memory reads to the crossbar, takes the
-reads' completions into a 512-byte buffer and returns replies. It executes no command after a core
+masters the register bus, issues memory-load writes and memory reads to the crossbar, reads a
+memory read's bytes back from the crossbar's buffer once its last beat has arrived and returns
+replies. It executes no command after a core
 or usb_clk reset until a sync command. ``reg_bus`` decodes addresses into the unit windows below.
 One transaction is on the bus at a time. A unit's register slave has ``reg_valid`` (one cycle),
 ``reg_write, reg_address[15:0], reg_write_data[31:0]`` and answers with a one-cycle ``reg_ready``
