@@ -84,11 +84,15 @@ NETLIST_VERILATOR_FLAGS := --cc --exe --build -j 0 --vpi --timing --timescale 1n
                            -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MODDUP
 
 .PHONY: netlist-synth netlist-smoke netlist-smoke-run
+# The netlist is synthesized without the identity ROM's content, as the ASIC build is: the ROM
+# then reads zero and disappears, because the DP16KD model ignores INITVAL and the check below
+# refuses any block RAM with one.
 netlist-synth:
 	rm -rf $(NETLIST_BUILD) && mkdir -p $(NETLIST_BUILD)
 	printf '%s\n' $(SYNTH_SOURCES) > $(NETLIST_BUILD)/rtl.f
-	$(IDENTITY_GENERATE) $(NETLIST_BUILD)/identity_placeholder.hex
-	sed 's#build/top/#$(NETLIST_BUILD)/#g' fpga/synth.ys > $(NETLIST_BUILD)/synth.ys
+	sed -e 's#build/top/#$(NETLIST_BUILD)/#g' -e 's# -G IDENTITY_FILE="[^"]*"##' fpga/synth.ys \
+		> $(NETLIST_BUILD)/synth.ys
+	! grep -q IDENTITY_FILE $(NETLIST_BUILD)/synth.ys
 	echo "write_verilog -noattr $(NETLIST_BUILD)/rdma_top_netlist.v" >> $(NETLIST_BUILD)/synth.ys
 	yosys -q -l $(NETLIST_BUILD)/synth.log -s $(NETLIST_BUILD)/synth.ys
 	python3 tests/netlist/netlist_tb.py --netlist-json $(NETLIST_BUILD)/rdma_top.json \
