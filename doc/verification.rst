@@ -443,7 +443,7 @@ Run                    Pass mark
 =====================  ========================================================================
 coverage               the short run covers at least 90% of the lines of rtl/
 netlist-smoke          the smoke test passes on the synthesized netlist
-four-state             an Icarus run shows no X or Z on an output pin, and none on 332 probes
+four-state             an Icarus run shows no X or Z on an output pin, and none on 333 probes
                        of valids, readies, enables, FIFO levels and handshake data between
                        units, from the first cycle after the board reset and after a core,
                        clk125, usb_clk and rxc0 reset alone in mid-traffic, through register

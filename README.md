@@ -32,8 +32,9 @@ against the interface description and an install into a fresh environment includ
 the documents, the pin plan, the timing judge and the build identity step, runs every unit testbench, the short
 top-level testbench and the planted-bug check, and synthesizes and packs the whole design for
 the LFE5U-85F beside the tests. The steps run as chains side by side, and the run closes with a
-line `ci: N passed, N failed`. From a fresh clone with an empty HOME it passed 11 of 11 steps
-in 686 s on commit c4bc6ea on the 15-core machine (592 s on d4057e0 at release 1.1).
+line `ci: N passed, N failed`. From a fresh clone with an empty HOME it passed 13 of 13 steps
+in 811 s on commit 71bf481 on the 15-core machine, beside a place and route of four seeds (686 s
+on c4bc6ea at release 1.2).
 
 Full-size results, outside continuous integration, come from one target:
 
@@ -41,55 +42,86 @@ Full-size results, outside continuous integration, come from one target:
 
 It runs the protocol models, the pin check, place and route on four seeds (with the crossing
 check after routing), the full-length rate runs, line coverage, the netlist smoke test, the
-four-state run and its planted fault, the bitstream and every unit out of context. The release
-figures below come from one `make -j4 full` in a clean clone, which took 43 min 51 s. The
-bitstream comes from the committed seed's run and is built only if that run passes. It carries
-the identity of the checkout's commit, which is patched into a block RAM after routing, so the
-bitstream step fails in a tree without git history. To find the
-source lines behind a failing path, run `fpga/path_sources.py` on a seed's log and the netlist.
+four-state run and its planted fault, every unit out of context, the bitstream and the build
+identity check on the routed image. At release 1.2 one `make -j4 full` in a clean clone took
+43 min 51 s. The bitstream comes from the committed seed's run and is built only if that run
+passes. It carries the identity of the checkout's commit, which is patched into a block RAM after
+routing, so the bitstream step fails in a tree without git history. To find the source lines
+behind a failing path, run `fpga/path_sources.py` on a seed's log and the netlist.
 
 Tools: Yosys with `read_slang`, nextpnr-ecp5, ecppack, ecpbram, ecpunpack, git, Verilator 5, Icarus Verilog 13 and
 Python 3.11 come with the machine. `.ci/run` installs the Python packages of
 `requirements-test.txt` (cocotb, pytest, docutils) and `rumur` is installed from Debian for
 `make model`.
 
+## Lab bring-up package
+
+The `esino_lab` package in `lab/` brings up a board with this image from a PC over the USB host
+port (FT232H in synchronous FIFO mode): identify the image and its build identity, check the
+clocks, set up the PHYs over MDIO, the ports and the QPs in either mode, load and compare host
+memory, read counters and QP state, capture a trace to a file and compare it with a simulation's,
+and write the connection parameters that the requester's QP needs. Install it with
+
+    python3 -m pip install './lab[ft232h]'
+
+which brings pyftdi from PyPI for the FT232H, and run `esino-lab --help`. Without the extra the
+package serves simulations and the trace compare only. The Lab bring-up guide in `doc/` walks
+from configuration to a READ served to a standard RC requester, and `lab/README.rst` describes
+the package and its file formats. In the repository nothing needs installing: the make file
+puts `lab` on `PYTHONPATH`, and the testbench and the reference model take the host port codec
+and the register table from the package.
+
 ## Status
 
-This is release 1.2, commit 4d8e99f. It adds the standard RC requester mode to every engine, makes
-a CNP no longer wait for a NAK that is not due, and fixes the findings on release 1.1. The commits
-after it add run records and documents, merge two copies of a test helper in `test_ecn` and add
-the `refused-beat-planted` target. Every figure below marked "release run" comes from one
-`make -j4 full` in a clean clone of 4d8e99f (run record Release 1.2, release run three), which
-took 43 min 51 s. The two release runs before it stopped in the flow, not on a result (run records
-Release 1.2, release runs one and two). Release 1.1 was commit 5cc385e, with the RTL of 29e484e;
-release 1.0 was e0fcaf5, with the RTL of fdf4fd1. The repository holds no tags, so releases are
-named by commit.
+Release 1.3 is not closed. Its candidate is commit 907acb2, which adds the lab bring-up package,
+the host port's sync step and memory read, the build identity and CLOCK_STATUS registers, the
+trace file and its simulation monitor, and the findings on release 1.2. Full-size timing is not
+met on the committed seed after three place-and-route runs of the new RTL, and the one
+`make full` of the release commit that a release needs has not run to its end (known issue 1).
+The full-size figures below marked "1.3" come from two runs: release run two, a `make -j4 full`
+in a clean clone of 9760051, which ran the protocol models, the pin check and place and route and
+stopped starting new steps when the netlist smoke check refused the identity ROM, and a
+`make -k -j4` of the remaining full-size steps in a clean clone of 907acb2, which has the same RTL
+and flow apart from that one rule (run records Release 1.3, release run two, and Release 1.3,
+remaining full-size steps). Release 1.2 (commit 4d8e99f, run record Release 1.2, release run
+three) is the last closed release, and figures marked "1.2" come from it. Release 1.1 was
+commit 5cc385e, with the RTL of 29e484e; release 1.0 was e0fcaf5, with the RTL of fdf4fd1. The
+repository holds no tags, so releases are named by commit.
 
 | Target | Status | Evidence |
 |---|---|---|
-| Specification, interface description, review tables, coding rule, hand-off documents | written; the standard requester mode is specified in the engine rules, the specification (requester behaviour relied on, the requester's shortest local ACK timeout) and the interface description; review table S1 to S3 with covering tests | `doc/` |
-| Replay and ordering rules model-checked, standard requester mode included | met (release run): message model 3,261,609 states in 158.5 s, early-NAK run 2,719,614 in 120.2 s, pipeline 491,631 in 53.8 s, progress at two READs in 156.9 s, standard-mode message model 1,639,388 in 81.2 s, standard-mode pipeline with progress 243,857 in 122.3 s; seven planted faults caught, four of them in the standard mode; no counterexample to the rules | `make model`, run records Release 1.2 release run three and `runs/model.md` |
-| Standard RC requester mode in every engine | built to the engine rules (QP_CTRL[1], QP_RESTART); 13 top-level tests (among them the 256-packet READ at window 32 that stalls in the acknowledging mode, S1 across the PSN wrap and S2 as the review gives it), 18 unit tests and four model counterexample cases pass, each top-level test failing on the release 1.1 RTL | Responder engine, Standard requester mode; `make tb-short`, `make unit` |
-| ECN notification point in every engine | built to the specification; a CNP no longer waits for a NAK that is not due (S3: 65.6 us from the marked READ to its CNP against a derived worst case of 140 us, with the NAK 8.3 ms later); 20 top-level ECN tests, among them 16 CNPs between two responses, the 2^32 wrap and the counter limits | Specification, ECN notification point; `make tb-short` |
-| Bit-exact reference model (requester and host) | met: 196 tests, among them the standard requester, which fails on any opcode, length or order fault; trace entries compared field by field with the RTL in `test_trace_compare` | `make refmodel-test`, `make tb-short` |
-| Line rate, 979.4 Mb/s per port and 3.918 Gb/s for four | met (release run): 979.75 Mb/s per port aligned and 979.97 unaligned with four QPs per port and in LFSR completion order, 3,919.00 to 3,919.89 Mb/s in all, refresh on; the same with standard requesters, 979.75 and 979.97 per port. With loss, in runs lengthened after the release to 1,024 responses per port: 2% at random and the first, a middle and the last response of one READ of every QP, 123 responses lost over the four ports, every READ completes and 93.5 to 94.8% of the lossless rate is accepted (3,699 Mb/s in all against 3,919.89), in both modes, against an expected 700 Mb/s per port at the least | run records Release 1.2 release run three and Loss rate runs at full length, `make rate-runs` |
-| Payload rate under marking, line rate less the CNPs' link time | met (release run): every READ and ACK marked at the default 50 us, 972.27 Mb/s per port and 3,889.09 Mb/s in all, against 964.0 and 3,856.3 | run record Release 1.2 release run three |
+| Specification, interface description, review tables, coding rule, hand-off documents | written; release 1.3 adds the sync step, the memory read, the build identity and CLOCK_STATUS to the interface description with the rows where they meet other requests, the Trace file document, the Lab bring-up guide and review table B1 to B4 with covering tests | `doc/` |
+| Replay and ordering rules model-checked, standard requester mode included | met (1.3): message model 3,261,609 states in 156.3 s, early-NAK run 2,719,614 in 122.6 s, pipeline 491,631 in 48.9 s, progress at two READs 264,658 in 150.2 s, standard-mode message model 1,639,388 in 85.8 s, standard-mode pipeline with progress 243,857 in 159.3 s; seven planted faults caught; no counterexample to the rules | `make model`, `runs/model.md` |
+| Lab bring-up package | built: `esino_lab` with the FT232H and simulation transports, the host port codec that the testbench and the reference model now use, one register table checked against the interface description (90 registers, no mismatch), the operations of the guide and the `esino-lab` command; 144 package tests, among them the compare of a swapped event, a changed field and a one-cycle shift; 13 top-level tests through the package with only the transport swapped, and the guide's commands run against the simulated top level. The FT232H device calls have never run (known issue 18) | `make lab-test`, `test_lab`, `test_lab_guide` |
+| Host port sync step, memory read, build identity | built to the interface description; 10 top-level tests (`test_host_commands`), among them a memory read that meets a clk125 reset and a command in the first cycle after a core and a usb_clk reset, and unit tests of the host port and crossbar; two identities patched into one routed image differ only in the ROM's block RAM lines, and a wrong placeholder, a wrong from-file and a checkout without history are refused | `make unit`, `make tb-short`, `make identity-check` |
+| Memory load rate over the host port | derived 29.51 MB/s of payload on the FPGA side for 64 KB, 29.46 MB/s measured in simulation (2,224.5 us for 65,536 bytes); both 64 MB channels in 4.5 s on the FPGA side and 5.7 to 6.4 s with the package's framing, the USB figures assumed | Lab bring-up guide, Load and read rates |
+| Bit-exact reference model (requester and host) | met: 196 tests, among them the standard requester, which fails on any opcode, length or order fault; trace entries compared field by field with the RTL in `test_trace_compare`, whose monitor file equals the readout in exact compare | `make refmodel-test`, `make tb-short` |
+| Line rate, 979.4 Mb/s per port and 3.918 Gb/s for four | met (1.3): 979.75 Mb/s per port aligned and 979.97 unaligned with four QPs per port and in LFSR completion order, 3,919.00 to 3,919.89 Mb/s in all, refresh on, and the same with standard requesters. With loss, over 1,024 responses per port, 2% at random and the first, a middle and the last response of one READ of every QP: 123 responses lost over the four ports in each mode, every READ complete, 93.5 to 94.8% of the lossless rate accepted (3,699 Mb/s in all against 3,919.89), in both modes, against an expected 700 Mb/s per port at the least | run record Release 1.3, remaining full-size steps; `make rate-runs` |
+| Payload rate under marking, line rate less the CNPs' link time | met (1.3): every READ and ACK marked at the default 50 us, 972.27 Mb/s per port and 3,889.09 Mb/s in all, against 964.0 and 3,856.3 | run record Release 1.3, remaining full-size steps |
 | SDRAM channel 2.8 Gb/s with refresh | met in the unit test: 3.79 Gb/s (512-byte reads), 3.70 Gb/s (455-byte reads) (fdf4fd1; the unit test passes on every later commit in CI) | `make unit-host` |
-| Self-checking top-level testbench | met: 130 of 130 tests in the short run (release run, coverage build), among them 13 standard-mode, 20 ECN, 13 gap and 21 case-file tests, the load-order READ in the cycle after the reply and each domain reset alone in mid-traffic and in its first cycle | `make tb-short` |
-| Unit tests from the rules | met: engine 75 of 75 (18 standard mode, 15 ECN), eight planted faults of the standard mode caught, among them a fetch that uses the counter word read at grant | `make unit`, `make unit-engine-planted` |
-| Line coverage of the RTL by the testbench, 90% | met (release run): 96.8% of 1,524 line points, 130 of 130 tests | run record Release 1.2 release run three |
-| Smoke test on the synthesized netlist | met (release run): 3 of 3 | run record Release 1.2 release run three |
-| Four-state run, no unknown control output after reset | met (release run): 329 valids, readies, enables, FIFO levels and handshake data between units known from the first cycle after the power-on release and after a core, clk125, USB and receive domain reset alone, the pins too, with READs compared byte for byte; the run on a parser whose event valid lost its reset stops there | `make four-state`, `make four-state-planted` |
-| Planted bugs caught by CI | met: 3 of 3 (engine, parser, pin constraint); a time-out no longer counts as a catch | `make mutants` |
-| Pins and I/O standards of all 195 ports, checked against the Trellis database | met (release run): 195 ports, 195 located, 9 clocks | `make pincheck`, Pin and bank plan |
+| Self-checking top-level testbench | met: 155 of 155 tests in the short run (CI on 71bf481), among them 13 standard-mode, 20 ECN, 13 gap, 21 case-file, 10 host-command and 13 lab package tests, each domain reset alone in mid-traffic and in its first cycle | `make tb-short` |
+| Unit tests from the rules | met: engine 75 of 75 (18 standard mode, 15 ECN), eight planted faults of the standard mode caught; host port and crossbar unit benches with the sync step, the memory read and the crossbar's read buffer, every lane of which is read back | `make unit`, `make unit-engine-planted` |
+| Line coverage of the RTL by the testbench, 90% | met (1.3): 97.2% of 1,554 line points, 155 of 155 tests; host_port 92.2%, host_xbar 96.9%, global_regs 100% | run record Release 1.3, remaining full-size steps |
+| Smoke test on the synthesized netlist | met (1.3): 3 of 3, on a netlist synthesized without the identity ROM's content (168 block RAMs) | run record Release 1.3, remaining full-size steps |
+| Four-state run, no unknown control output after reset | met (1.3): 333 valids, readies, enables, FIFO levels and handshake data between units known from the first cycle after the power-on release and after a core, clk125, USB and receive domain reset alone, the pins too, with READs compared byte for byte, and a sync after each core and usb_clk reset; the run on a parser whose event valid lost its reset stops there | `make four-state`, `make four-state-planted` |
+| Planted bugs caught by CI | met: 3 of 3 (engine, parser, pin constraint) | `make mutants` |
+| Pins and I/O standards of all 195 ports, checked against the Trellis database | met (1.3): 195 ports, 195 located, 9 clocks | `make pincheck`, Pin and bank plan |
 | I/O timing budgets positive on both sides | met with the assumed figures marked: RGMII receive with 8 DELAYG taps +0.5 / +0.1 ns setup and hold with the assumed figures, at least +0.12 ns under both readings of the Trellis figures; USB outputs 0.7 / 5.0 ns, inputs 2.4 / 5.7 ns | I/O timing budgets |
-| Every clock crossing bounded in routed delays | met on every seed (release run): 860 paths, none unlisted, least margin 1.96 ns (seed 1) and 3.06 ns on the committed seed; release 1.2 adds no crossing | run record Release 1.2 release run three |
-| Every unit out of context a third faster than its clock | met (release run): resp_engine 76.62 MHz (72.99 before the standard mode), roce_parser 76.85, roce_packetizer 117.55, host_xbar 93.1, host_port 128.16, reg_bus 186.39, global_regs 231.11, trace_capture 101.87 (heap placer) against 67; hm_bridge 190.5, sdram_ctrl 266.9, mac_rx 208.72, mac_tx 187.62 against 167; usb_fifo_if 158.63 against 80 | `make ooc-all`, run record Standard requester mode: engine and bridge out of context |
-| Parser and packetizer grow by at most a tenth for ECN | met: roce_parser 1,046 logic cells against 1,025 (+2.0%), roce_packetizer 1,540 against 1,508 (+2.1%), unchanged in release 1.2 | run records ECN baseline, Release 1.2 release run three |
-| Every clock closed at full size, hold too, on the committed seed and one of three others | met (release run): committed seed 11 and seeds 1, 12 and 13 meet every clock with hold clean, clk125 at 129.60, 139.51, 127.29 and 126.49 MHz, core_clk 63.46, 61.03, 64.00 and 56.17, receive clocks 133.87 MHz and up, usb_clkout 135.85 and up. Seed 11, the committed seed, was fixed before the first run of release 1.2 and not changed. Pre-run one missed seed 12 on a bridge path that the release RTL pipelines | run records Release 1.2, pre-runs one and two, release run three |
-| Bitstream packs | met (release run): seed 11's run packed to 1,598,556 bytes; not loaded into a device | run record Release 1.2 release run three |
-| About 48,400 LUTs | not met as an estimate: 56,313 TRELLIS_COMB cells (67% of 83,640), 28,318 flip-flops and 168 block RAMs (release run) | run record Release 1.2 release run three |
-| Continuous integration under 20 minutes | met: 11 of 11 steps in 686 s from a fresh clone with an empty HOME (c4bc6ea), the short top-level run 597 s and synthesis 649 s of it side by side | `.ci/run` |
+| Every clock crossing bounded in routed delays | met on the seed that routed (1.3, seed 12): 863 paths in 21 rows of the crossing list, none unlisted, least margin 1.77 ns; release 1.3 adds the PLL lock status synchronizer. The other seeds did not finish routing | run record Release 1.3, release run two |
+| Every unit out of context a third faster than its clock | met (1.3): resp_engine 73.30 MHz, roce_parser 76.85, roce_packetizer 117.55, host_xbar 91.3 (93.1 at 1.2), host_port 120.98 (128.16), reg_bus 186.39, global_regs 168.32 (231.11, one block RAM more for the ROM), trace_capture 101.87 (heap placer) against 67; hm_bridge 193.8 (190.5), sdram_ctrl 266.9, mac_rx 208.72, mac_tx 187.62 against 167; usb_fifo_if 158.63 against 80 | `make ooc-all`, run record Release 1.3, remaining full-size steps |
+| Parser and packetizer grow by at most a tenth for ECN | met: roce_parser 1,046 logic cells against 1,025 (+2.0%), roce_packetizer 1,540 against 1,508 (+2.1%), unchanged since | run records ECN baseline, Release 1.2 release run three |
+| Every clock closed at full size, hold too, on the committed seed and one of three others | not met (1.3): in release run two only seed 12 met every clock (clk125 132.17 MHz, core_clk 56.75, hold clean); the committed seed 11 and seed 13 diverged in routing and seed 1 kept 8 failing paths; the placement of the new RTL takes 455k to 473k of wire against 430k at release 1.2 (known issue 1). Seed 11, the committed seed, was not changed. Release 1.2 met every clock on all four seeds | run records Release 1.3, pre-run one and release runs one and two |
+| Bitstream packs | not built for 1.3, because the committed seed failed; release 1.2's seed 11 packed to 1,598,556 bytes. Not loaded into a device | run record Release 1.3, release run two |
+| About 48,400 LUTs | not met as an estimate: 57,107 TRELLIS_COMB cells (68% of 83,640), 28,515 flip-flops, 532 LUT RAM write cells and 169 block RAMs (1.3) | run record Release 1.3, release run two |
+| Continuous integration under 20 minutes | met: 13 of 13 steps in 811 s from a fresh clone with an empty HOME (71bf481), run beside the place and route of release run two; the short top-level run took 786 s of it | `.ci/run` |
+
+### Findings on release 1.2
+
+| Finding | Outcome | Covered by |
+|---|---|---|
+| The rate run with 2% response loss lost only 8 responses | fixed: both loss runs now lose at least 100 responses across the ports, the first, a middle and the last response of a READ on every QP among them, in both modes, and fail otherwise | `make rate-runs`, run record Loss rate runs at full length |
+| The least clk125 margin was 1.49 MHz | open: the host port change moved the placement, and the committed seed does not meet timing on the new RTL (known issue 1) | run records Release 1.3 |
+| A bridge register duplicated another one | folded: the data_ready flag takes its entry from the buffer write address | `make unit-host` |
 
 ### Findings on release 1.1
 
@@ -111,18 +143,28 @@ named by commit.
 
 Each entry is open. Figures name the run that produced them.
 
-1. Release 1.2 met timing on all four seeds in release run three. The two release runs before it
-   stopped in the flow, not on a result: a parallel make judged a seed's log before it was written,
-   and the coverage run outgrew the simulator's time limit (run records Release 1.2, release runs
-   one and two). Pre-run one had missed clk125 on seed 12 by 0.06 ns on a second bridge path into
-   the entry flags, which the release RTL pipelines. Placement moves a lot with small changes: seed
-   11's clk125 fell from 139.31 to 129.60 MHz between the two pre-runs, and the least clk125
-   margin is now 1.49 MHz (seed 13). Timing-driven rip-up in router2 can keep a seed that cannot
-   meet timing routing indefinitely (seed 1 of release 1.1's run two), so every run has a
-   90-minute limit. The bitstream was packed but never loaded.
-2. The design is larger than the estimate: 56,313 TRELLIS_COMB cells (67% of 83,640), 28,318
-   flip-flops and 168 block RAMs (release run three), against 48,400 LUTs and about 140 block
-   RAMs. The engine takes 7,849 logic cells and 31 block RAMs out of context, against 6,500
+1. Release 1.3 does not meet timing at full size on the committed seed. Three place-and-route
+   runs of the new RTL were made (run records Release 1.3, pre-run one and release runs one and
+   two). The host port's memory read moved the static placer's solution: seed 11's placement
+   ended at 474,584 of wire against 430,490 at release 1.2, and engine 3 spread around its RAM
+   row, while the same RTL with the host port's completion input tied off placed at 431,717. The
+   read buffer was moved from two block RAMs to LUT RAM (release run one) and then into the
+   crossbar with a byte-wide read back (release run two), and neither brought the placement back
+   (447,214 to 473,235). In release run two only seed 12 met every clock (clk125 132.17 MHz, core_clk 56.75 MHz, hold clean), the committed seed 11 and seed 13 diverged in routing, and seed 1 routed every net but kept 8 failing paths. A placement fix is the next attempt,
+   since no logic path is at fault: a region that holds the crossbar's completion registers and
+   the read buffer together, or a buffer fed from the completion FIFO heads instead of those
+   registers. Neither was tried. The one `make full` of the release commit has not run to its
+   end: release run two stopped starting steps when the netlist smoke check refused the identity
+   ROM, which is now synthesized out of that netlist, and the other full-size steps ran in a
+   second invocation on 907acb2. The bitstream of release 1.3 was not built, because it waits for
+   the committed seed, so the identity patch on the full-size image has not run; `make
+   identity-check` runs it on a reduced design in CI. Timing-driven rip-up in router2 can keep a
+   seed that cannot meet timing routing indefinitely, so every run has a 90-minute limit. No
+   bitstream of this project has been loaded into a device.
+2. The design is larger than the estimate: 57,107 TRELLIS_COMB cells (68% of 83,640), 28,515
+   flip-flops and 169 block RAMs (release 1.3, release run two), against 48,400 LUTs and about
+   140 block RAMs. Release 1.3 added 794 cells, most of them in the host port and the crossbar's
+   read buffer, and one block RAM for the identity ROM. The engine takes 7,849 logic cells and 31 block RAMs out of context, against 6,500
    and 20: the QP context and tag tables moved to block RAM to relieve routing in release 1.0, the
    ECN logic added 773 cells per engine, about twice the 400 the plan expected, and the standard
    requester mode 322 more. Nothing was padded or cut to match the estimate.
@@ -201,3 +243,34 @@ Each entry is open. Figures name the run that produced them.
 17. Repeated code left as it is: the standard requester is written twice, once in each Murphi
     model, since the two models share no source; the four-state bench lists its probes as similar
     macro lines; the duplicate finder's other findings in the tests were not examined one by one.
+18. The lab package's FT232H transport has never run: no board is at hand, so its device calls
+    (pyftdi in synchronous FIFO mode) are untested, and the FT232H figures of the Lab bring-up
+    guide (40 MB/s, the 1 KB transmit buffer that sizes the package's reply window, the 1 ms
+    latency timer) are assumed. The PHY settings are assumed too: an RTL8211F-class PHY at MDIO
+    address 1, whose RGMII delay bits (page 0xD08, register 0x11 bit 8 and register 0x15 bit 3)
+    were taken from the Linux driver of that PHY, not from its data sheet.
+19. A pipelined load reaches 29.5 MB/s of payload on the FPGA side (29.46 MB/s measured in
+    `test_lab_guide`), half the USB FIFO's byte rate. `usb_fifo_if` ends each read burst after
+    three bytes, because its skid check counts the output register. Counting it out would roughly
+    double the rate, but it changes the USB interface's flow control and was left for a change
+    with its own overflow analysis and I/O timing run. A memory read compare on the board is far
+    slower than a load (about 1.5 ms per 512 bytes, derived), since each reply's tail waits for
+    the FT232H's latency timer while SIWU# is held high.
+20. A load at or above 0x0800_0000 is answered with status 0x00 and dropped by its bridge, as the
+    interface description states. Only the lab package refuses it.
+21. CLOCK_STATUS[0] reads 1 whenever the core runs, because on the prototype a loss of PLL lock
+    resets the core. `test_clock_status` sees it fall only through a testbench hook on the core's
+    lock input. The netlist smoke test runs on a netlist synthesized without the identity ROM's
+    content, because its block RAM model ignores initialization, so a BUILD read of real content is
+    tested in the host port's unit bench (with a content file) and in the bitstream by
+    `make identity-check`, not at the top level.
+22. Verification gaps of the lab bring-up change. The top-level first-cycle tests put the command
+    in the first cycle in which the host port takes bytes (11 to 15 core cycles after the reset
+    ends, behind the receive FIFO); the literal first cycle is tested in the unit bench. A read
+    buffer that kept beats in arrival order is caught only by the unit bench, because the bridge
+    never reorders the beats of one tag. The simulation trace monitor takes the trigger decision
+    from the trace unit, so a fault in the trigger logic would appear in both files alike. An exact
+    trace compare needs TRACE_TRIGGER and TRACE_PRETRIGGER unwritten between the end of a capture
+    and its readout. The stream compare does not report a whole stream shifted against the others.
+    The package's reply time-out path was exercised against the reference model's host port, not
+    the RTL, because the top-level reset tests always meet queued commands.
