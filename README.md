@@ -33,8 +33,8 @@ the documents, the pin plan, the timing judge and the build identity step, runs 
 top-level testbench and the planted-bug check, and synthesizes and packs the whole design for
 the LFE5U-85F beside the tests. The steps run as chains side by side, and the run closes with a
 line `ci: N passed, N failed`. From a fresh clone with an empty HOME it passed 13 of 13 steps
-in 811 s on commit 71bf481 on the 15-core machine, beside a place and route of four seeds (686 s
-on c4bc6ea at release 1.2).
+in 802 s on commit 1cd6779 on the 15-core machine (811 s on 71bf481 beside a place and route of
+four seeds, 686 s on c4bc6ea at release 1.2).
 
 Full-size results, outside continuous integration, come from one target:
 
@@ -93,7 +93,7 @@ repository holds no tags, so releases are named by commit.
 | Specification, interface description, review tables, coding rule, hand-off documents | written; release 1.3 adds the sync step, the memory read, the build identity and CLOCK_STATUS to the interface description with the rows where they meet other requests, the Trace file document, the Lab bring-up guide and review table B1 to B4 with covering tests | `doc/` |
 | Replay and ordering rules model-checked, standard requester mode included | met (1.3): message model 3,261,609 states in 156.3 s, early-NAK run 2,719,614 in 122.6 s, pipeline 491,631 in 48.9 s, progress at two READs 264,658 in 150.2 s, standard-mode message model 1,639,388 in 85.8 s, standard-mode pipeline with progress 243,857 in 159.3 s; seven planted faults caught; no counterexample to the rules | `make model`, `runs/model.md` |
 | Lab bring-up package | built: `esino_lab` with the FT232H and simulation transports, the host port codec that the testbench and the reference model now use, one register table checked against the interface description (90 registers, no mismatch), the operations of the guide and the `esino-lab` command; 144 package tests, among them the compare of a swapped event, a changed field and a one-cycle shift; 13 top-level tests through the package with only the transport swapped, and the guide's commands run against the simulated top level. The FT232H device calls have never run (known issue 18) | `make lab-test`, `test_lab`, `test_lab_guide` |
-| Host port sync step, memory read, build identity | built to the interface description; 10 top-level tests (`test_host_commands`), among them a memory read that meets a clk125 reset and a command in the first cycle after a core and a usb_clk reset, and unit tests of the host port and crossbar; two identities patched into one routed image differ only in the ROM's block RAM lines, and a wrong placeholder, a wrong from-file and a checkout without history are refused | `make unit`, `make tb-short`, `make identity-check` |
+| Host port sync step, memory read, build identity | built to the interface description; 10 top-level tests (`test_host_commands`), among them a memory read that meets a clk125 reset and a command in the first cycle after a core and a usb_clk reset, and unit tests of the host port and crossbar; two identities patched into one routed image of a reduced design (global_regs behind the PLL) differ only in the ROM's block RAM lines; the full-size image waits for the committed seed, and a wrong placeholder, a wrong from-file and a checkout without history are refused | `make unit`, `make tb-short`, `make identity-check` |
 | Memory load rate over the host port | derived 29.51 MB/s of payload on the FPGA side for 64 KB, 29.46 MB/s measured in simulation (2,224.5 us for 65,536 bytes); both 64 MB channels in 4.5 s on the FPGA side and 5.7 to 6.4 s with the package's framing, the USB figures assumed | Lab bring-up guide, Load and read rates |
 | Bit-exact reference model (requester and host) | met: 196 tests, among them the standard requester, which fails on any opcode, length or order fault; trace entries compared field by field with the RTL in `test_trace_compare`, whose monitor file equals the readout in exact compare | `make refmodel-test`, `make tb-short` |
 | Line rate, 979.4 Mb/s per port and 3.918 Gb/s for four | met (1.3): 979.75 Mb/s per port aligned and 979.97 unaligned with four QPs per port and in LFSR completion order, 3,919.00 to 3,919.89 Mb/s in all, refresh on, and the same with standard requesters. With loss, over 1,024 responses per port, 2% at random and the first, a middle and the last response of one READ of every QP: 123 responses lost over the four ports in each mode, every READ complete, 93.5 to 94.8% of the lossless rate accepted (3,699 Mb/s in all against 3,919.89), in both modes, against an expected 700 Mb/s per port at the least | run record Release 1.3, remaining full-size steps; `make rate-runs` |
@@ -113,7 +113,7 @@ repository holds no tags, so releases are named by commit.
 | Every clock closed at full size, hold too, on the committed seed and one of three others | not met (1.3): in release run two only seed 12 met every clock (clk125 132.17 MHz, core_clk 56.75, hold clean); the committed seed 11 and seed 13 diverged in routing and seed 1 kept 8 failing paths; the placement of the new RTL takes 455k to 473k of wire against 430k at release 1.2 (known issue 1). Seed 11, the committed seed, was not changed. Release 1.2 met every clock on all four seeds | run records Release 1.3, pre-run one and release runs one and two |
 | Bitstream packs | not built for 1.3, because the committed seed failed; release 1.2's seed 11 packed to 1,598,556 bytes. Not loaded into a device | run record Release 1.3, release run two |
 | About 48,400 LUTs | not met as an estimate: 57,107 TRELLIS_COMB cells (68% of 83,640), 28,515 flip-flops, 532 LUT RAM write cells and 169 block RAMs (1.3) | run record Release 1.3, release run two |
-| Continuous integration under 20 minutes | met: 13 of 13 steps in 811 s from a fresh clone with an empty HOME (71bf481), run beside the place and route of release run two; the short top-level run took 786 s of it | `.ci/run` |
+| Continuous integration under 20 minutes | met: 13 of 13 steps in 802 s from a fresh clone with an empty HOME (1cd6779), the short top-level run 776 s of it; 811 s on 71bf481 beside the place and route of release run two | `.ci/run` |
 
 ### Findings on release 1.2
 
