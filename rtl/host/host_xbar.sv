@@ -400,9 +400,16 @@ module host_xbar
   // lane i holds the byte at address {beat, i}
   assign host_port_byte = buffer_word[8 * byte_lane +: 8];
 
-  // Aligned reads fill every lane, and the tag is checked where the read is granted.
+  // The tag is checked where the read is granted, and the byte enables below.
   logic unused_beat_fields;
   assign unused_beat_fields = ^{host_beat.tag, host_beat.gen, host_beat.be};
+
+`ifndef SYNTHESIS
+  // aligned reads fill every lane
+  always @(posedge clk)
+    if (host_port_beat_valid && host_beat.status == CPL_OK && host_beat.be != 8'hFF)
+      $error("host_xbar: host port beat with byte enables %h", host_beat.be);
+`endif
 
   assign completion_a  = held[0];
   assign completion_b  = held[1];

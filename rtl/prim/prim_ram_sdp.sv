@@ -47,16 +47,8 @@ module prim_ram_sdp #(
         if (read_clear)       read_word <= '0;
         else if (read_enable) read_word <= memory[read_address];
       end
-
-`ifndef SYNTHESIS
-      always @(posedge clk) begin
-        if (write_enable && |write_byte_enable && read_enable && write_address == read_address)
-          $error("prim_ram_sdp: read and write of address %0d in one cycle", read_address);
-      end
-`endif
     end else if (NO_COLLISION && DISTRIBUTED) begin : g_unchecked_distributed
-      // DISTRIBUTED keeps a small buffer out of the block RAM rows, which the engines fill, so
-      // that it does not pull its unit's logic toward a row (LUT RAM on the FPGA).
+      // DISTRIBUTED asks for LUT RAM where the tools would choose a block RAM.
       (* no_rw_check, ram_style = "distributed" *) logic [WIDTH-1:0] memory [DEPTH];
 
       always_ff @(posedge clk) begin
@@ -70,13 +62,6 @@ module prim_ram_sdp #(
         if (read_clear)       read_word <= '0;
         else if (read_enable) read_word <= memory[read_address];
       end
-
-`ifndef SYNTHESIS
-      always @(posedge clk) begin
-        if (write_enable && |write_byte_enable && read_enable && write_address == read_address)
-          $error("prim_ram_sdp: read and write of address %0d in one cycle", read_address);
-      end
-`endif
     end else if (NO_COLLISION) begin : g_unchecked
       (* no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
 
@@ -91,13 +76,6 @@ module prim_ram_sdp #(
         if (read_clear)       read_word <= '0;
         else if (read_enable) read_word <= memory[read_address];
       end
-
-`ifndef SYNTHESIS
-      always @(posedge clk) begin
-        if (write_enable && |write_byte_enable && read_enable && write_address == read_address)
-          $error("prim_ram_sdp: read and write of address %0d in one cycle", read_address);
-      end
-`endif
     end else begin : g_old_data
       logic [WIDTH-1:0] memory [DEPTH];
 
@@ -114,6 +92,16 @@ module prim_ram_sdp #(
       end
     end
   endgenerate
+
+`ifndef SYNTHESIS
+  // users that set NO_COLLISION never read and write one address in a cycle
+  if (NO_COLLISION) begin : g_collision_check
+    always @(posedge clk) begin
+      if (write_enable && |write_byte_enable && read_enable && write_address == read_address)
+        $error("prim_ram_sdp: read and write of address %0d in one cycle", read_address);
+    end
+  end
+`endif
 
   // optional output register
   generate
