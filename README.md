@@ -243,9 +243,9 @@ Each entry is open. Figures name the run that produced them.
 17. Repeated code left as it is: the standard requester is written twice, once in each Murphi
     model, since the two models share no source; the four-state bench lists its probes as similar
     macro lines; the duplicate finder's other findings in the tests were not examined one by one.
-    Release 1.3 adds a third copy of the write, read and collision check in `prim_ram_sdp` (the
-    LUT RAM branch differs from the block RAM branch only in its synthesis attribute, which cannot
-    be a parameter), two similar frame-injection tasks in the host port's unit bench, and
+    Release 1.3 adds a third copy of the write and read blocks in `prim_ram_sdp` (the LUT RAM
+    branch differs from the block RAM branch only in its synthesis attribute, which cannot be a
+    parameter), two similar frame-injection tasks in the host port's unit bench, and
     same-shape request sequences in `test_host_commands`.
 18. The lab package's FT232H transport has never run: no board is at hand, so its device calls
     (pyftdi in synchronous FIFO mode) are untested, and the FT232H figures of the Lab bring-up
@@ -277,4 +277,6 @@ Each entry is open. Figures name the run that produced them.
     trace compare needs TRACE_TRIGGER and TRACE_PRETRIGGER unwritten between the end of a capture
     and its readout. The stream compare does not report a whole stream shifted against the others.
     The package's reply time-out path was exercised against the reference model's host port, not
-    the RTL, because the top-level reset tests always meet queued commands.
+    the RTL, because the top-level reset tests always meet queued commands. With the read buffer in the
+    crossbar, no assertion checks a beat's offset against the read's count any more, because the
+    crossbar does not keep the count.
