@@ -377,7 +377,7 @@ class Responder:
             self._acknowledge(qp, packet.psn)
             return
         previous = psn_add(packet.psn, -1)
-        if packet.syndrome == fr.SYNDROME_NAK_SEQUENCE and qp.offset(previous) <= highest:
+        if (packet.syndrome & 0x7F) == fr.SYNDROME_NAK_SEQUENCE and qp.offset(previous) <= highest:
             self._event(EV_NAK_RECEIVED, qp.index, packet.psn)
             qp.counters["naks_received"] += 1
             if previous != qp.acked_psn:

@@ -1106,7 +1106,7 @@ module resp_engine
                 replay_wanted     <= offset_arg >= offset_transmit;
                 replay_psn        <= arg_psn + 24'd1;
                 step              <= STEP_RETIRE_READ;
-              end else if (!work.standard && event_data.syndrome == 8'h60
+              end else if (!work.standard && event_data.syndrome[6:0] == 7'h60
                            && offset_arg_before <= offset_highest) begin
                 event_first_valid <= 1'b1;
                 event_first       <= {EV_NAK_RECEIVED, qp, arg_psn[13:0]};
