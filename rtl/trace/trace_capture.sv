@@ -338,7 +338,7 @@ module trace_capture
             if (access_data[1] && armed) triggered <= 1'b1;
             if (access_data[2] && armed) done <= 1'b1;
           end
-          16'h04: trigger_setting <= access_data[14:0];
+          16'h04: trigger_setting <= access_data[14:0] & 15'h73FF;
           16'h08: pretrigger      <= access_data[11:0];
           16'h10: read_index      <= access_data[11:0];
           default: ;
