@@ -380,8 +380,9 @@ host port's 43.5 MB/s. The FPGA therefore takes a pipelined load at 29.5 MB/s, 3
 command.
 
 The package keeps at most 1,024 reply bytes outstanding, counted as if every byte were escaped,
-which is 204 load commands or 208,896 bytes. ``usb_fifo_if`` gives reads priority, so it sends
-the replies of a window only when no byte waits in the FT232H, after the window's last command.
+which is 204 load commands or 208,896 bytes. ``usb_fifo_if`` gives reads priority and writes
+during reads only while its receive side is full, which a load never makes, so it sends the
+replies of a window only when no byte waits in the FT232H, after the window's last command.
 Between windows the stream therefore pauses for one USB round trip, about 0.25 ms (A), and for
 up to the FT232H's latency timer of 1 ms (A) more when the replies do not fill a USB packet. A
 window takes 7.08 ms at 29.5 MB/s, and the pauses bring the rate to 25.1 to 28.5 MB/s.

@@ -1,8 +1,8 @@
 // USB FIFO chip interface in synchronous 245 FIFO mode, on the chip's 60 MHz clock. Reads from
-// the chip take priority, and writes run when nothing is to be read. Every pin has a register of
-// its own that nextpnr places in the I/O cell, and the bus turns around through idle cycles each
-// way, with OE_N asserted one cycle ahead of RD_N. A four-byte skid buffer takes the bytes still
-// arriving after RD_N is released.
+// the chip take priority, and writes run when nothing is to be read or the receive side has no
+// room for it. Every pin has a register of its own that nextpnr places in the I/O cell, and the
+// bus turns around through idle cycles each way, with OE_N asserted one cycle ahead of RD_N. A
+// four-byte skid buffer takes the bytes still arriving after RD_N is released.
 module usb_fifo_if (
   input  logic       clk,
   input  logic       rst,
@@ -97,7 +97,10 @@ module usb_fifo_if (
 
   assign rx_push    = (state == BUS_READ) && !rd_n && !rxf_sampled_n;
   assign write_free = wr_n || !txe_sampled_n;
-  assign tx_ready   = (state == BUS_WRITE) && write_free && rxf_sampled_n && !txe_sampled_n;
+  // Writes go on while the receive side is full, so that a reply the command engine waits to
+  // send can always leave, even with the chip still holding command bytes.
+  assign tx_ready   = (state == BUS_WRITE) && write_free && (rxf_sampled_n || !rx_room)
+                      && !txe_sampled_n;
   assign tx_take    = tx_ready && tx_valid;
   assign usb_siwu_n = 1'b1;
 
