@@ -150,9 +150,11 @@ synchronizers, so ``prim_sync`` and ``prim_reset_sync`` keep their flops, and ea
 alone next to its users. Should a register stand for several instances all the same, it counts
 for each and is held to the tightest bound among them.
 
-The SDRAM cold-start flag is set by the core power-on reset without a synchronizer on clk125. Its
-release is safe because the controller is still in its power-up wait when the power-on reset ends,
-so the flag's next value equals its reset value at whichever clk125 edge the release lands.
+The SDRAM cold-start flag is set by the core power-on reset without a synchronizer on clk125. The
+flag changes only in the last cycle of the initialization, and the power-on reset ends either in
+the controller's 200 us power-up wait (after configuration) or long after the initialization that
+follows a relock, so the flag's next value equals its reset value at whichever clk125 edge the
+release lands.
 
 Crossing check
 ~~~~~~~~~~~~~~
@@ -186,13 +188,15 @@ rxc[n] lost                     the rxc[n] reset, while the clock monitor report
 
 The power-on reset alone reaches the PHY resets (``phy_reset_n``), the crossbar's
 ``power_on_reset``, which alone clears the generation bits, the SDRAM controllers' cold-start
-flag, which selects the 200 us power-up wait, and the clock monitors' own dividers. The button
+flag, which selects the 200 us power-up wait, and the clock monitors' own dividers. The SDRAM
+controllers take a reset of their own from the lock alone, which ends eight core cycles after
+lock returns, so a button press leaves them refreshing (Host side, SDRAM controller). The button
 and its synchronizer run on core_clk, and 64 core cycles give every domain a reset of at least
 eight of its own cycles, however short the press. Each domain then has its own reset (core,
 clk125, rxc0 to rxc3, usb_clk), asserted asynchronously and released on the second edge of its
 own clock by ``prim_reset_sync``. The clk125 domain has no single reset net: each port's
-transmit path, each bridge and each SDRAM controller synchronizes the clk125 request with a
-``prim_reset_sync`` of its own, placed beside its logic, because one reset flop driving all of them
+transmit path and each bridge synchronizes the clk125 request, and each SDRAM controller its lock
+request, with a ``prim_reset_sync`` of its own, placed beside its logic, because one reset flop driving all of them
 had to reach both edges of the device within a clk125 cycle (ninth run). These units can leave
 reset a cycle apart, which the rule below covers. A domain
 reset alone comes from a lost clock on the board (rxc[n]), and the testbench can assert each one
@@ -252,9 +256,9 @@ core       Every core register returns to its reset value, so every QP is disabl
            is then not synchronized and answers every command but a sync with status 0x03. An
            MDIO frame in progress is cut, and the bridges load the reset values of the bridge
            settings.
-clk125     The bridges lose their requests and completions, the SDRAM controllers close every
-           bank and run the refreshes and mode load of their initialization again without the
-           power-up wait, and the bridges take the last applied settings again. The PHYs are
+clk125     The bridges lose their requests and completions, each SDRAM controller ends the
+           access in progress, closes its row and accepts no command until the reset ends while
+           its refresh goes on, and the bridges take the last applied settings again. The PHYs are
            reset by the power-on reset only, so the links stay up. The
            crossbar fails every outstanding tag, so the affected QPs replay from their
            next-to-transmit PSN. The frame on the wire is cut and the peer drops it. A memory

@@ -131,7 +131,7 @@ completion is ever held in a bridge or its FIFOs across a toggle, for these reas
   (Interface description, Registers). The FIFO only runs again after its flush handshake,
   which ends well after the core has left reset. Outside a flush it never refuses a beat,
   which the testbench checks in every top-level test.
-* At a clk125 reset, the bridge, its SDRAM controller and both FIFOs are reset, and the bit
+* At a clk125 reset, the bridge and both FIFOs are reset, its SDRAM controller halts, and the bit
   toggles only after the sweep.
 * The reset control never resets the core alone. The button and the PLL lock reset every domain
   together, and there is no software reset.
@@ -196,16 +196,25 @@ CAS latency 3. The channel's 64 MB byte address is ``{addr[26:10], addr[8:0]}``.
 address maps to bank, row and column, and the page policy, are the controller's choice and are
 stated in its source. Read data is captured in the input registers of the PIO cells on clk125.
 
-After the board's power-on reset the controller waits 200 us and runs the initialization sequence
-of the part. After any later clk125 reset it skips the wait: it issues PRECHARGE ALL eight cycles
-after the reset ends, which closes a row that the reset cut off in mid-access, and then runs the
-refreshes and the mode load of the initialization. CKE is low while the reset is held, and an open
-row stays open, so a clk125 reset must end well inside tRAS max (100 us, an assumed figure). It
-issues an auto refresh at least every 7.8 us (975 clk125 cycles), so 8,192 refreshes take under
-64 ms. Its data rate
-must reach 2.8 Gb/s (350 MB/s, 70% of 4.0 Gb/s) with refresh, for 512-byte and for 455-byte
-reads. The unit test measures both.
+The controller's own reset comes only from the PLL lock, at power-up and when lock is lost, and
+ends eight core cycles after lock returns. After the board's power-on reset the controller waits 200 us and runs the initialization sequence
+of the part. After a loss of lock it skips the wait: it issues PRECHARGE ALL eight cycles after
+its reset ends, which closes a row that the lock loss cut off in mid-access, and then runs the
+refreshes and the mode load of the initialization. CKE is low while that reset is held, and an
+open row stays open, so a loss of lock must end well inside tRAS max (100 us, an assumed figure).
 
-The initialization sequence does not write the array, so the SDRAM keeps its contents through a
-short clk125 reset, which the tRAS limit above bounds to well under 100 us. The testbench
-SDRAM model keeps its contents through a controller reset.
+A clk125 reset, which every press of the reset button gives, resets the bridge and halts its
+controller. The controller sees the bridge's reset through a synchronizer. It then ends the access
+in progress, so a write waiting for its data writes no further word and read data still due is
+dropped, closes the row with a PRECHARGE after tRAS min and tWR, drops the command waiting behind
+it and accepts none until the reset has ended. CKE stays high and refresh goes on, so a press of
+any length keeps the part's rules and host memory.
+
+A refresh falls due every 960 clk125 cycles on a free-running count and waits at most for the
+access in progress, so 8,192 refreshes take under 64 ms. The controller's data rate must reach
+2.8 Gb/s (350 MB/s, 70% of 4.0 Gb/s) with refresh, for 512-byte and for 455-byte reads. The unit
+test measures both.
+
+The initialization sequence does not write the array, so the SDRAM also keeps its contents
+through a short loss of lock. The testbench SDRAM model keeps its contents through a controller
+reset.

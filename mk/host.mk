@@ -47,7 +47,7 @@ define host_fault
 	  echo "fault $(1) caught: $$(grep -m1 -E 'sdram_model|FAIL|expected|byte enables|Error' $$log)"
 endef
 
-HOST_TB_SDRAM  := rtl/host/sdram_ctrl.sv $(HOST_MODEL) tests/unit/host/tb_sdram_ctrl.sv
+HOST_TB_SDRAM  := rtl/prim/prim_sync.sv rtl/host/sdram_ctrl.sv $(HOST_MODEL) tests/unit/host/tb_sdram_ctrl.sv
 
 unit-host: lint-host
 	$(call host_tb,sdram,tb_sdram_ctrl,,$(HOST_TB_SDRAM))
@@ -83,10 +83,10 @@ host-faults:
 	  cmp -s rtl/host/sdram_ctrl.sv $(HOST_BUILD)/fault_source/$$fault.sv \
 	    && { echo "FAIL $$fault fault not planted"; exit 1; } || true; \
 	done
-	$(call host_tb,fault_restart,tb_sdram_ctrl,,$(HOST_BUILD)/fault_source/sdram_restart.sv \
+	$(call host_tb,fault_restart,tb_sdram_ctrl,,rtl/prim/prim_sync.sv $(HOST_BUILD)/fault_source/sdram_restart.sv \
 	  $(HOST_MODEL) tests/unit/host/tb_sdram_ctrl.sv)
 	$(call host_fault,fault_restart)
-	$(call host_tb,fault_powerup,tb_sdram_ctrl,,$(HOST_BUILD)/fault_source/sdram_powerup.sv \
+	$(call host_tb,fault_powerup,tb_sdram_ctrl,,rtl/prim/prim_sync.sv $(HOST_BUILD)/fault_source/sdram_powerup.sv \
 	  $(HOST_MODEL) tests/unit/host/tb_sdram_ctrl.sv)
 	$(call host_fault,fault_powerup)
 	$(call host_tb,fault_bridge,tb_hm_bridge,,$(HOST_PRIM) rtl/host/sdram_ctrl.sv \
@@ -100,7 +100,7 @@ host-faults:
 # built, and once with the register attribute removed and once with a planted clock enable, which
 # must both fail.
 HOST_IOFF := $(HOST_BUILD)/ioff
-HOST_IOFF_SOURCES := rtl/prim/prim_reset_sync.sv rtl/host/sdram_ctrl.sv sim/ecp5/BB.sv \
+HOST_IOFF_SOURCES := rtl/prim/prim_sync.sv rtl/prim/prim_reset_sync.sv rtl/host/sdram_ctrl.sv sim/ecp5/BB.sv \
                      tests/unit/host/ioff_top.sv
 
 .PHONY: host-ioff

@@ -3,9 +3,11 @@
 // closes the row again (close-page), so the next command may go to any bank and row. Auto
 // refresh runs between commands. Pin outputs come from I/O registers behind one fabric
 // register stage, and read data is captured in the input register of the DQ pads.
-// Only the first power-on reset after FPGA configuration waits 200 us before initializing. After
-// any later reset a row may still be open, so we precharge all banks at once and then refresh and
-// load the mode again.
+// The controller's own reset comes only with a loss of PLL lock and at power-up. Only the first
+// power-on reset after FPGA configuration waits 200 us before initializing. After any later reset
+// a row may still be open, so we precharge all banks at once and then refresh and load the mode
+// again. A reset of the bridge alone, which every button press gives, only halts the controller:
+// the access in progress ends and its row is closed, no command is taken, and refresh goes on.
 module sdram_ctrl #(
   // Timing in clk125 cycles, from assumed datasheet figures of an IS42S32160-class -7 part:
   // 200 us power-up wait, 8 refreshes at start, tRCD and tRP 21 ns, tRAS 42 ns, tRC and tRFC
@@ -30,6 +32,7 @@ module sdram_ctrl #(
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        bridge_rst,
   input  logic        power_on,
   output logic        ready,
 
@@ -137,8 +140,13 @@ module sdram_ctrl #(
   logic long_wait;
   assign long_wait = cold_start && !part_initialized;
 
-  assign cmd_ready   = !pending_valid;
-  assign wdata_ready = (state == ACCESS) && current_write && (wait_count == '0);
+  // bridge reset, seen as a level
+  logic halt;
+
+  prim_sync #(.WIDTH(1)) bridge_reset_sync (.clk, .rst, .d(bridge_rst), .q(halt));
+
+  assign cmd_ready   = !pending_valid && !halt;
+  assign wdata_ready = (state == ACCESS) && current_write && (wait_count == '0) && !halt;
 
   // command sequencer
   always_ff @(posedge clk or posedge rst) begin
@@ -227,7 +235,7 @@ module sdram_ctrl #(
               next_command <= CMD_REFRESH;
               wait_count   <= 5'(T_RFC - 1);
               refresh_due  <= 1'b0;
-            end else if (pending_valid) begin
+            end else if (pending_valid && !halt) begin
               next_command   <= CMD_ACTIVATE;
               wait_count     <= 5'(T_RCD - 1);
               ras_count      <= 4'(T_RAS - 1);
@@ -241,8 +249,12 @@ module sdram_ctrl #(
           end
         end
 
+        // A halt ends the access at once. tWR counts from here, a cycle after the last WRITE.
         ACCESS: begin
-          if (wait_count == '0 && (!current_write || wdata_valid)) begin
+          if (halt) begin
+            if (current_write && wait_count == '0) wait_count <= 5'(T_WR - 1);
+            state <= CLOSE;
+          end else if (wait_count == '0 && (!current_write || wdata_valid)) begin
             next_command   <= current_write ? CMD_WRITE : CMD_READ;
             next_drive     <= current_write;
             next_read      <= !current_write;
@@ -265,6 +277,8 @@ module sdram_ctrl #(
 
         default: state <= IDLE;
       endcase
+
+      if (halt) pending_valid <= 1'b0;
     end
   end
 
@@ -358,8 +372,9 @@ module sdram_ctrl #(
   logic [READ_DELAY+1:0] read_pipe;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) read_pipe <= '0;
-    else     read_pipe <= {read_pipe[READ_DELAY:0], next_read};
+    if (rst)       read_pipe <= '0;
+    else if (halt) read_pipe <= '0;
+    else           read_pipe <= {read_pipe[READ_DELAY:0], next_read};
   end
 
   always_ff @(posedge clk) rdata <= io_dq_in;

@@ -80,6 +80,7 @@ module rdma_top
   logic                 core_power_on_rst;
   logic                 core_rst;
   logic                 clk125_request;
+  logic                 sdram_request;
   logic [NUM_PORTS-1:0] tx_rst;
   logic [1:0]           channel_rst;
   // The usb_clk reset is also sampled as data by the core's synchronizer.
@@ -100,6 +101,7 @@ module rdma_top
     .core_power_on_rst (core_power_on_rst),
     .core_rst          (core_rst),
     .clk125_request    (clk125_request),
+    .sdram_request     (sdram_request),
     .usb_rst           (usb_rst),
     .rxc_rst           (rxc_rst),
     .rxc_monitor_rst   (rxc_monitor_rst)
@@ -367,12 +369,13 @@ module rdma_top
     logic [31:0] rdata;
     logic        sdram_rst;
 
-    // Each controller has a reset of its own. Its constant-data I/O flip-flops would otherwise
-    // be merged with look-alike flip-flops in the bridge, and nextpnr can only move a flip-flop
+    // Each controller has a reset of its own, which only a loss of lock raises, and sees its
+    // bridge's reset as a halt. A shared reset would also let Yosys merge its constant-data I/O
+    // flip-flops with look-alike flip-flops in the bridge, and nextpnr can only move a flip-flop
     // into an I/O cell when it drives the pad alone.
     prim_reset_sync sdram_reset_sync (
       .clk     (clk125),
-      .rst_in  (clk125_request),
+      .rst_in  (sdram_request),
       .rst_out (sdram_rst)
     );
 
@@ -412,6 +415,7 @@ module rdma_top
     sdram_ctrl controller (
       .clk           (clk125),
       .rst           (sdram_rst),
+      .bridge_rst    (channel_rst[c]),
       .power_on      (core_power_on_rst),
       .ready         (),
       .cmd_valid     (cmd_valid),

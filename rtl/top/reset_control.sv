@@ -2,7 +2,9 @@
 // A power-on count on core_clk restarts whenever the PLL loses lock, and the button adds to it.
 // Each domain asserts its reset asynchronously and releases it on its own clock, and a receive
 // domain also stays in reset while the clock monitor reports its clock lost. The clk125 units
-// synchronize clk125_request themselves, each beside its own logic.
+// synchronize clk125_request themselves, each beside its own logic. The SDRAM controllers take
+// sdram_request, which covers only the first eight counts after lock, so that they keep
+// refreshing through a press and close a row left open by a lock loss soon after relock.
 module reset_control #(
   parameter int PORTS          = 4,
   parameter int POWER_ON_WIDTH = 11
@@ -18,6 +20,7 @@ module reset_control #(
   output logic             core_power_on_rst,
   output logic             core_rst,
   output logic             clk125_request,
+  output logic             sdram_request,
   output logic             usb_rst,
   output logic [PORTS-1:0] rxc_rst,
   output logic [PORTS-1:0] rxc_monitor_rst
@@ -53,12 +56,14 @@ module reset_control #(
       button_hold      <= '0;
       power_on_request <= 1'b1;
       system_request   <= 1'b1;
+      sdram_request    <= 1'b1;
     end else begin
       if (!(&power_on_count)) power_on_count <= power_on_count + 1'b1;
       if (button_sync)                button_hold <= '1;
       else if (button_hold != '0)     button_hold <= button_hold - 1'b1;
       power_on_request <= !(&power_on_count);
       system_request   <= !(&power_on_count) || button_sync || button_hold != '0;
+      sdram_request    <= power_on_count < POWER_ON_WIDTH'(8);
     end
   end
 

@@ -181,17 +181,22 @@ class Env:
         self.usb.set_stalls(0, 0)
 
     async def press_reset_button(self) -> None:
-        """Board reset with the button, then wait until both SDRAMs are initialized. The host
-        port is left not synchronized."""
+        """Board reset with the button, then wait until both SDRAMs have been initialized once
+        since power-up. A press leaves the SDRAM controllers running, so only the first one
+        waits. The host port is left not synchronized."""
         starts = [sdram.initializations() for sdram in self.sdrams]
         self.dut.reset_button_n.value = 0
         await Timer(2, unit="us")
         self.dut.reset_button_n.value = 1
+        await Timer(2, unit="us")
         deadline = now_ps() + 2_000_000_000
-        while any(sdram.initializations() == start for sdram, start in zip(self.sdrams, starts)):
+        while any(sdram.initializations() == 0 for sdram in self.sdrams):
             if now_ps() > deadline:
-                raise TestbenchError("SDRAMs not initialized 2 ms after reset")
+                raise TestbenchError("SDRAMs not initialized 2 ms after power-up")
             await Timer(10, unit="us")
+        if any(start and sdram.initializations() != start
+               for sdram, start in zip(self.sdrams, starts)):
+            raise TestbenchError("an SDRAM was initialized again by a press of the button")
         self.host.resync()
 
     async def power_on(self) -> None:

@@ -688,8 +688,8 @@ async def sdram_initialized(env, before, timeout_us):
 
 @cocotb.test()
 async def test_reset_button_hold(dut):
-    """A press of 25 ns resets every domain for at least 64 core cycles, and the power-on reset
-    and the PHY resets stay released."""
+    """A press of 25 ns resets every domain for at least 64 core cycles, and the power-on reset,
+    the PHY resets and the SDRAM controllers' own reset stay released."""
     env = await bring_up(dut)
     probe = hooks(dut)
     inits = [sdram.initializations() for sdram in env.sdrams]
@@ -722,8 +722,10 @@ async def test_reset_button_hold(dut):
     assert not power_on_seen, "the button asserted the power-on reset"
     assert value(probe.phy_reset_n) == 0xF, "the button reset a PHY"
 
-    # the board comes back without a power-on reset
-    await sdram_initialized(env, inits, 500)
+    # the board comes back without a power-on reset, and the SDRAMs were not initialized again
+    await env.run_for(100)
+    assert [sdram.initializations() for sdram in env.sdrams] == inits, \
+        "the button initialized an SDRAM again"
     env.forget_peers()
     env = await bring_up(dut)
     await env.peers[(0, 0)].read(0, MTU)

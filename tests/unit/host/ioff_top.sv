@@ -56,7 +56,7 @@ module ioff_top (
   assign led       = {^signature[31:24], ^signature[23:16], ^signature[15:8], ^signature[7:0] ^ running};
 
   sdram_ctrl controller (
-    .clk, .rst, .power_on(rst), .ready(),
+    .clk, .rst, .bridge_rst(rst), .power_on(rst), .ready(),
     .cmd_valid, .cmd_ready, .cmd_write(pattern[5]), .cmd_address(pattern[23:0]),
     .cmd_words(pattern[31:24]),
     .wdata_valid(pattern[7]), .wdata_ready, .wdata(pattern), .wmask(pattern[11:8]),

@@ -58,7 +58,7 @@ module tb_hm_bridge;
   );
 
   sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES)) controller (
-    .clk, .rst, .power_on, .ready(sdram_ready),
+    .clk, .rst(power_on), .bridge_rst(rst), .power_on, .ready(sdram_ready),
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_address, .cmd_words,
     .wdata_valid, .wdata_ready, .wdata, .wmask, .rdata_valid, .rdata,
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,

@@ -99,7 +99,8 @@ module tb_host_xbar;
     );
 
     sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES)) controller (
-      .clk, .rst(channel_rst[c]), .power_on(power_on_reset), .ready(sdram_ready[c]),
+      .clk, .rst(power_on_reset), .bridge_rst(channel_rst[c]), .power_on(power_on_reset),
+      .ready(sdram_ready[c]),
       .cmd_valid, .cmd_ready, .cmd_write, .cmd_address, .cmd_words,
       .wdata_valid, .wdata_ready, .wdata, .wmask, .rdata_valid, .rdata,
       .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,

@@ -41,6 +41,7 @@ module tb_clock_monitor;
     .core_power_on_rst (core_power_on_rst),
     .core_rst          (core_rst),
     .clk125_request    (clk125_request),
+    .sdram_request     (),
     .usb_rst           (usb_rst),
     .rxc_rst           (rxc_rst),
     .rxc_monitor_rst   (monitor_rst)
