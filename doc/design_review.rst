@@ -35,7 +35,7 @@ Architecture review
        the engine. With 32 tags, three such packets covered 100 us of latency, not 234 us.
      - high
      - Up to nine reads per packet, slot rows addressed modulo their size with byte enables,
-       64 tags per engine, and the bridge bound restated as 29.7 us for unaligned traffic.
+       64 tags per engine, and the bridge bound restated as 59.5 us for unaligned traffic.
      - test_read_unaligned_nine_reads
    * - Acked 99, responses 100 to 103 sent, ACK 103 in flight when the timer replays from 100.
        ACK 103 is then either dropped (the QP times out into error with all data delivered) or

@@ -327,12 +327,13 @@ ACK or a sequence error NAK that moves a counts as progress, and only expiries c
 TIMEOUT_US has a lower bound. After a replay the reads of the stale slots are not cancelled, so
 they drain through the host ahead of the refetch. Under full load that is up to 4 engines x 8
 slots x 4 KB = 128 KB on two channels that each deliver one beat per core cycle (400 MB/s), so
-164 us, plus up to 29.7 us of bridge latency, 33.5 us for the first response on the wire and the
-peer's acknowledgment delay. TIMEOUT_US must therefore be at least 300 plus the peer's
-acknowledgment delay in microseconds. Below that, a replay under full load can expire before its
-first response is acknowledged, every expiry makes more slots stale, and the QP reaches the error
-state at the retry limit. The clk125 reset test shows it: with all four ports loaded and the
-links up, a TIMEOUT_US of 60 ends every QP in the error state, and 100 or more recovers.
+164 us, plus up to 59.5 us of bridge latency and 33.5 us for the first response on the wire,
+257 us in all, and then the peer's acknowledgment delay. TIMEOUT_US must therefore be at least
+300 plus the peer's acknowledgment delay in microseconds. Below that, a replay under full load
+can expire before its first response is acknowledged, every expiry makes more slots stale, and
+the QP reaches the error state at the retry limit. The clk125 reset test shows it: with all four
+ports loaded and the links up, a TIMEOUT_US of 60 ends every QP in the error state, and 100 or
+more recovers.
 The engine enforces the part of the bound that it knows: a write of 1 to 299 to TIMEOUT_US
 completes with an error status and leaves the register unchanged (Interface description,
 Engine window). The peer's acknowledgment delay is the user's to add.
@@ -495,8 +496,8 @@ the first PSN of its record or the restart valid bit is set. In both cases the r
 still to come and will be READ response first or only, which is what the requester waits for.
 Otherwise the duplicate restarts:
 
-#. the QP replays from q (epoch + 1, n = t = q, its allocated slots stale) and raises EV_REPLAY
-   with q after EV_DUPLICATE,
+#. the QP replays from q (epoch + 1, n = t = q, its allocated slots stale) and raises
+   EV_DUPLICATE and EV_REPLAY with q in the same cycle, so the trace shows EV_REPLAY first,
 #. the restart PSN becomes q and the valid bit is set.
 
 The engine takes the bytes from its record and ignores the RETH of the duplicate, as in the
@@ -580,10 +581,10 @@ it and re-issues the READ at PSN 101 with the address advanced by 4,096 and a le
 bytes. It drops 103 as well and does not re-issue again for the same p.
 
 At the engine a is still 99, so ``d(101) = 2`` and ``d(t) = 5``, and the READ is a restart
-duplicate. It is not at t, so it restarts. The QP replays from 101 (EV_DUPLICATE, then EV_REPLAY
-with 101), the restart PSN becomes 101 and the valid bit is set. Fetch takes 101 again, and since
-101 is the valid restart PSN and not the record's last PSN, the response is READ response first,
-with MSN 1 in its AETH. The valid bit clears when its descriptor is accepted, and 102 and 103
+duplicate. It is not at t, so it restarts. The QP replays from 101 (EV_REPLAY with 101, then
+EV_DUPLICATE), the restart PSN becomes 101 and the valid bit is set. Fetch takes 101 again, and
+since 101 is the valid restart PSN and not the record's last PSN, the response is READ response
+first, with MSN 1 in its AETH. The valid bit clears when its descriptor is accepted, and 102 and 103
 follow as middle and last. The requester takes them as a new message of 12,288 bytes. The record
 stays until the requester's ninth READ retires it (test_standard_loss_middle_response).
 

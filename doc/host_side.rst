@@ -170,8 +170,8 @@ The read data waits in the buffer entry and is released as completions:
 
 * A read is split into completions at multiples of the split size in the host address (64, 128
   or 256 bytes, BRIDGE_x_SPLIT), so the first and last completion may be shorter.
-* A completion is eligible once BRIDGE_x_LATENCY clk125 cycles have passed since its read's
-  arrival and its data is in the buffer.
+* A completion is eligible once BRIDGE_x_LATENCY clk125 cycles have passed since its read
+  entered the request FIFO and its data is in the buffer.
 * In arrival order mode the next completion is the oldest eligible read's next one. In LFSR mode
   the bridge picks among the reads with an eligible completion by a 16-bit Fibonacci LFSR with
   polynomial x^16 + x^14 + x^13 + x^11 + 1, loaded from BRIDGE_x_SEED, stepped once per pick.
@@ -185,8 +185,8 @@ in the bridge as well as later ones. After a clk125 reset, the global registers 
 handshake, so the bridges run on with the settings last applied. A core reset returns the global
 registers to their reset values, which then reach the bridges in the same way.
 
-The buffer sets the latency bound of 29.7 us derived in the specification overview. Above it the
-bridge stops taking requests and the rate falls, but nothing is lost.
+The request FIFO and the buffer set the latency bound derived in Specification, Latency bounds.
+Above it the bridge stops taking requests and the rate falls, but nothing is lost.
 
 SDRAM controller
 ----------------

@@ -5,12 +5,14 @@ Registers
 ---------
 
 All registers are 32 bits wide at word-aligned byte addresses. Fields not listed read as zero and
-ignore writes. An access to an address that no unit decodes completes with an error status. The
-reset value is zero unless the table says otherwise, and every register is reset by the core
-reset. Counters (RO/C) saturate at 2^32 - 1 and are cleared by writing any value. The two counts
-of marked packets, QP_MARKED_READS and MARKED_ACKS, are the exception and wrap from 2^32 - 1 to 0.
-A read returns the value before any increment of the same cycle. A clearing write in the cycle of
-an increment leaves the counter at the number of events of that cycle.
+ignore writes. A write to an RO register completes normally and changes nothing. An access to an
+address that names no register, inside a window or outside, completes with an error status, and
+a read returns zero. The reset value is zero unless the table says otherwise, and every register
+is reset by the core reset. Counters (RO/C) saturate at 2^32 - 1 and are cleared by writing any
+value. The two counts of marked packets, QP_MARKED_READS and MARKED_ACKS, are the exception and
+wrap from 2^32 - 1 to 0. A read returns the value before any increment of the same cycle. A
+clearing write in the cycle of an increment leaves the counter at the number of events of that
+cycle.
 
 The host port is the only bus master, and one register access is on the bus at a time. A unit
 that has not answered an access within 512 core cycles, counted from the cycle in which the unit
@@ -47,7 +49,7 @@ Offset   Name                Access  Fields
                                      (reset 2)
 0x104    BRIDGE_A_LATENCY    RW      [15:0] release latency in clk125 cycles (reset 0)
 0x108    BRIDGE_A_ORDER      RW      [0] 0 = arrival order, 1 = LFSR order
-0x10C    BRIDGE_A_SEED       RW      [15:0] LFSR seed, zero is replaced by 0x0001 (reset 0x0001)
+0x10C    BRIDGE_A_SEED       RW      [15:0] LFSR seed, a write of zero stores 0x0001 (reset 0x0001)
 0x110    BRIDGE_B_SPLIT      RW      as channel A
 0x114    BRIDGE_B_LATENCY    RW
 0x118    BRIDGE_B_ORDER      RW
@@ -59,7 +61,8 @@ Offset   Name                Access  Fields
                                      port's tag included
 0x208    XBAR_GEN_DROPPED    RO/C    completions dropped for a stale generation bit
 0x20C    RESET_EVENTS        RO      [7:0] clk125 resets seen, [15:8] usb_clk resets seen, each
-                                     saturating at 255 and cleared only by a core reset
+                                     saturating at 255 and cleared only by a core reset. A reset
+                                     that includes the core reset leaves both counts at zero
 0x210    COMPLETION_REFUSED  RO      [15:0] channel A, [31:16] channel B: completion beats that
                                      the bridge's completion FIFO refused while it flushed after
                                      a core reset, each saturating at 65,535. A channel's count
@@ -175,9 +178,9 @@ Offset   Name                Access  Fields
 0x20     QP_STATE            RO      [1:0] 0 disabled, 1 ready, 2 error, 3 waiting for link;
                                      [10:8] retries without progress
 0x24     QP_EXPECTED_PSN     RO      [23:0]
-0x28     QP_ACKED_PSN        RO      [23:0]
+0x28     QP_ACKED_PSN        RO      [23:0] (reset 0xFF_FFFF)
 0x2C     QP_NEXT_PSN         RO      [23:0] next PSN to fetch
-0x30     QP_HIGHEST_PSN      RO      [23:0] highest PSN sent
+0x30     QP_HIGHEST_PSN      RO      [23:0] highest PSN sent (reset 0xFF_FFFF)
 0x34     QP_EPOCH            RO      [7:0] replays so far, modulo 256 (shown only, stale slots are
                                      found by their own stale bit)
 0x38     QP_MSN              RO      [23:0]
@@ -234,8 +237,11 @@ Offset   Name                Access  Fields
 0x04     TRACE_TRIGGER       RW      [3:0] event code, [5:4] engine, [9:6] QP, [12] match code,
                                      [13] match engine, [14] match QP
 0x08     TRACE_PRETRIGGER    RW      [11:0] entries kept before the trigger (reset 512)
-0x0C     TRACE_STATUS        RO      [0] armed, [1] triggered, [2] done, [15:3] entries stored,
-                                     [31:16] events dropped
+0x0C     TRACE_STATUS        RO      [0] armed, [1] triggered, [2] done, [31:16] events dropped,
+                                     [15:3] entries stored: before the trigger every entry up to
+                                     4,096, the oldest overwritten first; after it at most
+                                     TRACE_PRETRIGGER of those, plus the entries after the
+                                     trigger
 0x10     TRACE_READ_INDEX    RW      [11:0] entry to read, counted from the oldest stored entry
 0x14     TRACE_DATA0         RO      reads the entry that TRACE_READ_INDEX names into a holding
                                      register and returns its bits [31:0]
@@ -271,16 +277,17 @@ The host port's trace command uses the same registers. It writes TRACE_READ_INDE
 requested entry and reads it with TRACE_DATA0 before it sends the status. If that read is
 refused, the reply is status 0x01 with no entries, and TRACE_READ_INDEX is left at
 first + count - 1. Otherwise it rewinds TRACE_READ_INDEX to ``first`` and reads the entries one
-by one, so afterwards TRACE_READ_INDEX reads first + count and the holding register holds the
-last entry sent.
+by one, so afterwards TRACE_READ_INDEX reads first + count, modulo 4,096, and the holding
+register holds the last entry sent.
 
 Host port byte protocol
 -----------------------
 
 The PC and the host port exchange frames over the USB FIFO. A frame begins with the start code
 0x7E. Inside a frame, a byte equal to 0x7E or 0x7D is sent as 0x7D followed by the byte XOR 0x20,
-so 0x7E appears only at a frame start. Multi-byte fields are big endian. Every command carries a
-tag byte chosen by the PC, and the reply repeats it.
+so 0x7E appears only at a frame start. The receiver replaces 0x7D and the byte after it by that
+byte XOR 0x20. Multi-byte fields are big endian. Every command carries a tag byte chosen by the
+PC, and the reply repeats it.
 
 ==========  ===========  =====================================  ===============================
 Opcode      Command      Fields after opcode and tag            Reply fields after tag

@@ -199,7 +199,7 @@ Connection parameters
 
 The command reads the QP's settings back from the board and writes what the requester's QP must
 be set to, one ``key value`` pair per line (``lab/README.rst``, Connection parameters). The local
-ACK timeout is the smallest that covers the specification's bound of 1,319 us (Specification,
+ACK timeout is the smallest that covers the specification's bound of 1,349 us (Specification,
 Local ACK timeout of the requester). ``--round-trip-us`` adds the requester's round trip to that
 bound, which can raise the exponent. Here the file reads::
 

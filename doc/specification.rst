@@ -112,24 +112,26 @@ for host latencies up to
 
     7 x 33.46 us = 234 us.
 
-Each bridge holds 16 requests of up to 512 bytes in its 8 KB buffer, and a request holds its
-entry from its arrival until its last completion is released. By Little's law a channel carries
-244.9 MB/s only while the latency L satisfies L x 244.9 MB/s <= bytes held:
+A bridge counts a request's latency from the moment the request enters its 16-deep request
+FIFO, so the FIFO and the 16 entries of the 8 KB buffer hold 32 requests of up to 512 bytes
+within their latency. By Little's law a channel carries 244.9 MB/s only while the latency L
+satisfies L x 244.9 MB/s <= bytes held:
 
 =================  ================================  ==========
-Traffic            Bytes held in 16 entries          Bound on L
+Traffic            Bytes held in 32 requests         Bound on L
 =================  ================================  ==========
-aligned packets    16 x 512 = 8,192                  33.5 us
-unaligned packets  16 x 455 = 7,282 (4,096 / 9)      29.7 us
+aligned packets    32 x 512 = 16,384                 66.9 us
+unaligned packets  32 x 4,096 / 9 = 14,564           59.5 us
 =================  ================================  ==========
 
-The bridge bound of 29.7 us is the one that binds. The rate target is stated for bridge latencies
+The bridge bound of 59.5 us is the one that binds. The rate target is stated for bridge latencies
 up to 2 us (250 clk125 cycles), and the full-length rate runs use that setting.
 
-Above 29.7 us the bridge buffer is full. The bridge stops taking requests, its request FIFO and
-then the crossbar hold them, and each port's payload rate falls to about 979.4 x 29.7 / L Mb/s
-for unaligned traffic (33.5 / L for aligned). Nothing is lost and no error is raised. At 59.4 us
-a port carries about 490 Mb/s. The timers are not involved unless L approaches TIMEOUT_US.
+Above 59.5 us the request FIFO and the buffer are full, the crossbar holds the requests that
+follow, and each port's payload rate falls to about 979.4 x 59.5 / L Mb/s for unaligned traffic
+(66.9 / L for aligned). Nothing is lost and no error is raised. For example, at 59.4 us (7,425
+clk125 cycles) a port still carries line rate, and at 119 us about 490 Mb/s. Both figures are
+derived, not measured. The timers are not involved unless L approaches TIMEOUT_US.
 
 Window and peer round trip
 --------------------------
@@ -507,24 +509,24 @@ Term                                               Time (us)   Worked as
 READ request on the receive link                   0.8         98 bytes of link time
 stale reads of other QPs' replays, drained first   163.8       4 engines x 8 slots x 4 KB at
                                                                2 x 400 MB/s
-bridge latency                                     29.7        Latency bounds
+bridge latency                                     59.5        Latency bounds
 free slot for the first packet                     535.3       16 frames of 33.46 us
 slots ahead in allocation order, and itself        267.6       8 frames
 snapshot CNPs                                      301.1       24 boundaries x 16 x 784 ns
 due NAKs of the 15 other QPs                       20.6        2 each x 688 ns (86 bytes)
-total                                              1,319.0
+total                                              1,348.7
 =================================================  ==========  ================================
 
 The NAK term allows each other QP one sequence error NAK and one fatal NAK during the wait, which
 holds while their requests are not lost, and each further NAK adds 0.69 us. The requester's
 round trip and its processing delay come on top, as the peer's acknowledgment delay does for
-TIMEOUT_US. The shortest timeout is therefore 1,319 us plus the requester's round trip. Between
+TIMEOUT_US. The shortest timeout is therefore 1,349 us plus the requester's round trip. Between
 two responses of a READ already under way the wait is shorter, because the round robin puts at
-most 15 other frames between them (950 us with the same stale drain, bridge, CNP and NAK terms).
+most 15 other frames between them (980 us with the same stale drain, bridge, CNP and NAK terms).
 
 We compare the bound with the encoded value 4.096 us x 2^n, the shortest time after which a
 requester may re-issue. Exponent 8 gives 1,048.6 us and falls short, while exponent 9 gives
-2,097.2 us and leaves 778 us for the round trip. The smallest exponent that meets the bound is
+2,097.2 us and leaves 748 us for the round trip. The smallest exponent that meets the bound is
 therefore 9. A common setting such as 14 (67.1 ms) is far above it.
 
 A shorter timeout costs rate, not correctness on the engine's side. When the requester's timer

@@ -80,7 +80,8 @@ Module                              Ports and behaviour
 ``prim_reset_sync``                 ``clk, rst_in, rst_out``. Asynchronous assert, release after two
                                     ``clk`` edges.
 ``prim_clock_gate``                 ``clk, enable, test_enable, clk_enable``. FPGA: ``clk_enable``
-                                    is the registered enable that the gated flops use as CE.
+                                    is ``enable`` OR ``test_enable``, which the gated flops use as
+                                    CE.
 ``prim_clock_div #(DIVIDE)``        ``clk, rst, tick``. One-cycle ``tick`` every ``DIVIDE`` cycles.
 ``prim_ram_sdp``                    ``#(WIDTH, DEPTH, BYTE_WIDTH, READ_LATENCY, NO_COLLISION,
                                     BLOCK, DISTRIBUTED)``: simple dual port, one clock: ``clk,
@@ -159,9 +160,9 @@ Checks, in order, with the counter of a frame that fails them:
 #. the exact total length of the opcode (60 for a READ request or a CNP, 48 for an
    Acknowledge) and PadCnt 0 (RX_BAD_HEADER).
 
-The first failing check decides, and the frame is dropped. A READ request or Acknowledge that
-passes is counted in RX_READS or RX_ACKS and handed to the engine. A CNP that passes is counted
-in RX_CNPS and dropped, with no event.
+Bytes after the IPv4 total length are ignored. The first failing check decides, and the frame is
+dropped. A READ request or Acknowledge that passes is counted in RX_READS or RX_ACKS and handed
+to the engine. A CNP that passes is counted in RX_CNPS and dropped, with no event.
 
 ``roce_packetizer`` (core, one per port):
 
@@ -246,10 +247,12 @@ toggle handshake. The bridge address space is the channel's 64 MB: SDRAM byte ad
 ``{addr[26:10], addr[8:0]}``.
 
 ``sdram_ctrl`` (clk125, two): one 512 Mb x32 SDR SDRAM (4 banks, 8,192 rows, 512 columns), CL3 at
-125 MHz, auto refresh every 7.8 us, open-row policy per bank or close-page (the writer chooses and
-states it). Command port ``cmd_valid, cmd_ready, cmd_write, cmd_address[23:0] (32-bit word),
-cmd_words[7:0]``, write data ``wdata_valid, wdata_ready, wdata[31:0], wmask[3:0]``, read data
-``rdata_valid, rdata[31:0]`` in command order. DQ is captured in the PIO input register on clk125.
+125 MHz, open-row policy per bank or close-page (the writer chooses and states it). A refresh
+falls due every 960 clk125 cycles on a free-running count and waits at most for the access in
+progress, so 8,192 refreshes take under 64 ms. Command port ``cmd_valid, cmd_ready, cmd_write,
+cmd_address[23:0] (32-bit word), cmd_words[7:0]``, write data ``wdata_valid, wdata_ready,
+wdata[31:0], wmask[3:0]``, read data ``rdata_valid, rdata[31:0]`` in command order. DQ is captured in
+the PIO input register on clk125.
 
 Host port and register bus
 --------------------------

@@ -23,7 +23,7 @@ TIMEOUT_US_LOWER_BOUND = 300
 # ACK timeout of the requester).
 PATH_MTU = 4096
 MAX_OUTSTANDING_READS = 8
-LOCAL_ACK_TIMEOUT_BOUND_US = 1319.0
+LOCAL_ACK_TIMEOUT_BOUND_US = 1348.7
 LOCAL_ACK_TIMEOUT_UNIT_US = 4.096
 
 # MDIO, clause 22 registers and the RGMII delay bits of an RTL8211F-class PHY. The page and bit

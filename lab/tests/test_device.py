@@ -292,7 +292,7 @@ def test_connection_file(board, tmp_path):
 
 def test_local_ack_timeout_grows_with_the_round_trip():
     assert dv.local_ack_timeout_exponent() == 9
-    assert dv.local_ack_timeout_exponent(778.0) == 9
+    assert dv.local_ack_timeout_exponent(748.0) == 9
     assert dv.local_ack_timeout_exponent(800.0) == 10
 
 

@@ -41,7 +41,7 @@ TX_DELAY_REGISTER, TX_DELAY_BIT = 0x11, 1 << 8
 RX_DELAY_REGISTER, RX_DELAY_BIT = 0x15, 1 << 3
 
 # shortest local ACK timeout of the requester (specification, Local ACK timeout of the requester)
-LOCAL_ACK_BOUND_US = 1319.0
+LOCAL_ACK_BOUND_US = 1348.7
 LOCAL_ACK_UNIT_US = 4.096
 
 BUILD_REGISTERS = ("BUILD_ID0", "BUILD_ID1", "BUILD_ID2", "BUILD_ID3", "BUILD_ID4", "BUILD_FLAGS",

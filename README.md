@@ -180,7 +180,7 @@ Each entry is open. Figures name the run that produced them.
 5. On a QP in the acknowledging mode, TIMEOUT_US must be at least 300 us plus the peer's
    acknowledgment delay, because the reads of stale slots are not cancelled. The engine refuses
    writes of 1 to 299; the peer's delay is the user's to add. On a QP in the standard requester
-   mode the requester's local ACK timeout plays that part, and it must be at least 1,319 us plus
+   mode the requester's local ACK timeout plays that part, and it must be at least 1,349 us plus
    the requester's round trip (exponent 9 or more) for a loss-free READ never to be re-issued
    under full load (Specification, Local ACK timeout of the requester). A shorter one costs
    refetches and rate, and can use up the requester's own retry count.
