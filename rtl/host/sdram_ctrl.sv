@@ -141,9 +141,14 @@ module sdram_ctrl #(
   assign long_wait = cold_start && !part_initialized;
 
   // bridge reset, seen as a level
+  // The synchronizer carries the bridge's run state, which resets to zero, so the controller
+  // also halts in its own reset and for two cycles after it, whichever reset ends first.
+  logic bridge_running;
   logic halt;
 
-  prim_sync #(.WIDTH(1)) bridge_reset_sync (.clk, .rst, .d(bridge_rst), .q(halt));
+  prim_sync #(.WIDTH(1)) bridge_reset_sync (.clk, .rst, .d(!bridge_rst), .q(bridge_running));
+
+  assign halt = !bridge_running;
 
   assign cmd_ready   = !pending_valid && !halt;
   assign wdata_ready = (state == ACCESS) && current_write && (wait_count == '0) && !halt;

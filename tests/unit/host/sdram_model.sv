@@ -17,6 +17,7 @@ module sdram_model #(
   parameter real T_AC_NS          = 5.4,
   parameter real T_OH_NS          = 2.5,
   parameter real T_REFI_NS        = 7800.0,
+  parameter int  POSTPONED_REFRESHES = 8,
   parameter int  CAS_LATENCY      = 3,
   parameter int  SEED             = 0
 ) (
@@ -59,6 +60,9 @@ module sdram_model #(
   real         first_refresh_time;
   real         last_refresh_time;
   bit          initialized;
+  real         refresh_debt;
+  real         debt_time;
+  bit          debt_overdue;
 
   typedef enum int { POWERED, PRECHARGED, REFRESHED, READY } init_state_t;
   init_state_t init_state;
@@ -81,10 +85,10 @@ module sdram_model #(
   int          read_generation;
   int          presented_generation;
 
-  task automatic fail(input string message);
+  function automatic void fail(input string message);
     errors++;
     $display("%0t sdram_model: %s", $realtime, message);
-  endtask
+  endfunction
 
   initial begin
     errors              = 0;
@@ -93,6 +97,9 @@ module sdram_model #(
     first_refresh_time  = -1.0;
     last_refresh_time   = -1.0;
     initialized         = 1'b0;
+    refresh_debt        = 0.0;
+    debt_time           = 0.0;
+    debt_overdue        = 1'b0;
     init_state          = POWERED;
     init_refresh_count  = 0;
     power_up_start      = -1.0;
@@ -141,14 +148,8 @@ module sdram_model #(
     command = {cs_n, ras_n, cas_n, we_n};
 
     if (model_drives && controller_drives) fail("both sides drive DQ");
-
-    // An open row must be closed within tRAS max, in power-down too.
-    for (int b = 0; b < 4; b++) begin
-      if (bank_active[b] && !bank_overdue[b] && now - bank_activate_time[b] > T_RAS_MAX_NS) begin
-        fail($sformatf("bank %0d open longer than tRAS max", b));
-        bank_overdue[b] = 1'b1;
-      end
-    end
+    check_open_rows(now);
+    check_refresh_debt(now);
 
     // CKE low is power-down, which keeps open rows open. The power-up wait runs once, from the
     // first edge with CKE high.
@@ -231,6 +232,7 @@ module sdram_model #(
             end
             if (now - last_refresh_command < T_RFC_NS - 0.01) fail("tRFC");
             last_refresh_command = now;
+            if (initialized) refresh_debt = (refresh_debt > 1.0) ? refresh_debt - 1.0 : 0.0;
             if (init_state == POWERED) fail("REFRESH before PRECHARGE ALL");
             else if (init_state == PRECHARGED) begin
               init_refresh_count++;
@@ -251,6 +253,7 @@ module sdram_model #(
             for (int b = 0; b < 4; b++) if (bank_active[b]) fail("LOAD MODE with an open bank");
             if (init_state != REFRESHED && init_state != READY) fail("LOAD MODE before the refreshes");
             if (addr != 13'h030 || ba != 2'b00) fail($sformatf("mode word %h, expected CL3 BL1", addr));
+            if (!initialized) debt_time = now;
             init_state  = READY;
             initialized = 1'b1;
             mode_edge   = edge_count;
@@ -261,6 +264,41 @@ module sdram_model #(
       endcase
     end
   end
+
+  // An open row must be closed within tRAS max, in power-down too.
+  function automatic void check_open_rows(input real now);
+    for (int b = 0; b < 4; b++) begin
+      if (bank_active[b] && !bank_overdue[b] && now - bank_activate_time[b] > T_RAS_MAX_NS) begin
+        fail($sformatf("bank %0d open for %0.1f us, longer than tRAS max", b,
+                       (now - bank_activate_time[b]) / 1000.0));
+        bank_overdue[b] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Refresh debt grows by one every tREFI from the first initialization on, through power-down
+  // and controller resets, and each auto refresh pays one back. Refreshes issued ahead earn no
+  // credit. The refresh due and POSTPONED_REFRESHES more may be owed, which keeps 8,192
+  // refreshes inside 64 ms with a check that can run at every edge.
+  function automatic void check_refresh_debt(input real now);
+    if (!initialized) return;
+    refresh_debt += (now - debt_time) / T_REFI_NS;
+    debt_time = now;
+    if (refresh_debt > real'(POSTPONED_REFRESHES + 1)) begin
+      if (!debt_overdue)
+        fail($sformatf("%0.1f refreshes owed, %0.1f us after the last refresh", refresh_debt,
+                       (now - last_refresh_command) / 1000.0));
+      debt_overdue = 1'b1;
+    end else begin
+      debt_overdue = 1'b0;
+    end
+  endfunction
+
+  // for the end of a run, when the clock may stop
+  function automatic void final_check();
+    check_open_rows($realtime);
+    check_refresh_debt($realtime);
+  endfunction
 
   // refresh interval over the whole run
   function automatic real refresh_average();
