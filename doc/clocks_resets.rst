@@ -104,7 +104,8 @@ The PLL lock enters the core twice. The reset control takes it through its reset
 and ``rdma_core`` takes it as a status bit through a ``prim_sync`` of its own, which
 CLOCK_STATUS[0] reads. The status bit has no clock at its source, so it is bounded as a pin.
 
-``prim_pulse_sync`` is not used in rdma_top. Its toggle would count as a level crossing.
+``prim_pulse_sync`` is not used in rdma_top. Its request and its acknowledge would each count as a
+level crossing.
 
 Bounds
 ~~~~~~

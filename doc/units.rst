@@ -75,8 +75,10 @@ Module                              Ports and behaviour
 ==================================  ==================================================================
 ``prim_sync #(WIDTH, STAGES=2)``    ``clk, rst, d, q``. Level synchronizer, each bit alone.
 ``prim_pulse_sync``                 ``src_clk, src_rst, src_pulse, dst_clk, dst_rst, dst_pulse``.
-                                    Toggle based, one destination pulse per source pulse, source
-                                    pulses at least three destination cycles apart.
+                                    Four-phase request and acknowledge, one destination pulse per
+                                    source pulse, source pulses at least seven source cycles plus
+                                    six destination cycles apart. A reset of one side alone can
+                                    lose a pulse in flight but never adds one.
 ``prim_reset_sync``                 ``clk, rst_in, rst_out``. Asynchronous assert, release after two
                                     ``clk`` edges.
 ``prim_clock_gate``                 ``clk, enable, test_enable, clk_enable``. FPGA: ``clk_enable``

@@ -193,14 +193,19 @@ usb_clk    test_reset_usb_mid_traffic      test_reset_usb_first_cycle (0x7E and 
 =========  ==============================  ============================================================
 
 An access in the first cycle must be held and then completed once the flush handshake is done, or
-dropped as a whole frame or command where Clocks and resets says so. It must never be accepted
-while the logic behind the port is in reset. The FIFO flush itself is tested alone in the
-primitive unit tests (unit-prim: ``tb_prim_fifo_async`` in four depth and RAM configurations on
-several seeds), with unrelated clock ratios and both resets in mid-traffic. The host port's
-reaction to both resets is unit-hostport: test_usb_reset and test_core_reset, and the engine's is
-unit-engine: test_reset_mid_traffic and test_reset_first_cycle. A stopped and restarted RX clock
-is test_rx_clock_stop_start, and drifting clocks (+-100 ppm on every rxc) run in every test. The
-button resetting every domain and the clock monitor are unit-top: ``tb_clock_monitor``.
+dropped as a whole frame or command where Clocks and resets says so. It must never be accepted while
+the logic behind the port is in reset. The FIFO flush itself is tested alone in the primitive unit
+tests (unit-prim: ``tb_prim_fifo_async`` in four depth and RAM configurations on several seeds),
+with unrelated clock ratios and both resets in mid-traffic. ``prim_pulse_sync`` is reset on each
+side alone after odd and even pulse counts, in two lanes of unrelated clocks, with a pulse in flight
+and a pulse in each of the first cycles after the reset (``tb_prim_pulse_sync``). No reset may add a
+destination pulse, and a pulse that starts after the reset must arrive exactly once. The SDRAM
+controller keeps refreshing through a bridge reset of 150 us and of 1 ms in mid-access and takes a
+command in the first cycle after it (unit-host: ``tb_sdram_ctrl``). The host port's reaction to both
+resets is unit-hostport: test_usb_reset and test_core_reset, and the engine's is unit-engine:
+test_reset_mid_traffic and test_reset_first_cycle. A stopped and restarted RX clock is
+test_rx_clock_stop_start, and drifting clocks (+-100 ppm on every rxc) run in every test. The button
+resetting every domain and the clock monitor are unit-top: ``tb_clock_monitor``.
 
 The host port cannot put a register access on the bus in the first cycle after a core reset, because
 it is reset too, waits for a start code and then runs nothing before a sync command.

@@ -44,7 +44,7 @@ CROSSINGS = [
      None, None, "data", "register", 2),
     ("frame FIFO peer reset", "reset", r"(?P<instance>.+\.(?:read|write)_reset_sync)\.chain\[",
      "prim_sync.sv", None, "data", "register", 16),
-    ("pulse synchronizer toggle", "level", r"(?P<instance>.+\.toggle_sync)\.chain\[",
+    ("pulse synchronizer handshake", "level", r"(?P<instance>.+\.pulse_(?:request|acknowledge)_sync)\.chain\[",
      "prim_sync.sv", None, "data", "register", 0),
     ("in-band link status", "level", r"(?P<instance>(?:.+\.)?link_sync)\.chain\[",
      "prim_sync.sv", None, "data", "register", 4),

@@ -8,6 +8,10 @@ PRIM_TB_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIM
 PRIM_FIFO_CONFIGS := plain:8:1:4:100000: small:8:1:12:100000:+define+PRIM_SYNC_JITTER \
   lutram:16:1:6:100000:+define+PRIM_SYNC_JITTER block:512:0:3:300000:+define+PRIM_SYNC_JITTER
 
+# pulse stimulus spacing in destination plus source cycles, from the prim_pulse_sync row of
+# Unit interfaces, Primitive wrappers
+PULSE_SPACING := DESTINATION_SPACING=6 SOURCE_SPACING=7
+
 .PHONY: lint-prim unit-prim
 lint-prim:
 	@mkdir -p $(PRIM_BUILD)
@@ -23,12 +27,27 @@ lint-prim:
 	@echo "lint-prim: $(words $(PRIM_TOPS)) modules clean"
 
 unit-prim: lint-prim
-	verilator $(PRIM_TB_FLAGS) --top-module tb_prim_basic $(PRIM_FILES) \
+	verilator $(PRIM_TB_FLAGS) $(PULSE_SPACING:%=-G%) --top-module tb_prim_basic $(PRIM_FILES) \
 	  tests/unit/prim/tb_prim_basic.sv --Mdir $(PRIM_BUILD)/basic -o tb > $(PRIM_BUILD)/basic.build.log 2>&1
 	$(PRIM_BUILD)/basic/tb > $(PRIM_BUILD)/basic.log 2>&1; grep -q '^PASS' $(PRIM_BUILD)/basic.log
-	iverilog -g2012 -o $(PRIM_BUILD)/basic_icarus.vvp $(PRIM_FILES) tests/unit/prim/tb_prim_basic.sv
+	iverilog -g2012 $(PULSE_SPACING:%=-Ptb_prim_basic.%) -o $(PRIM_BUILD)/basic_icarus.vvp $(PRIM_FILES) \
+	  tests/unit/prim/tb_prim_basic.sv
 	vvp -n $(PRIM_BUILD)/basic_icarus.vvp > $(PRIM_BUILD)/basic_icarus.log 2>&1; \
 	  grep -q '^PASS' $(PRIM_BUILD)/basic_icarus.log
+	verilator $(PRIM_TB_FLAGS) $(PULSE_SPACING:%=-G%) --top-module tb_prim_pulse_sync $(PRIM_FILES) \
+	  tests/unit/prim/tb_prim_pulse_sync.sv --Mdir $(PRIM_BUILD)/pulse -o tb > $(PRIM_BUILD)/pulse.build.log 2>&1
+	verilator $(PRIM_TB_FLAGS) $(PULSE_SPACING:%=-G%) +define+PRIM_SYNC_JITTER --top-module tb_prim_pulse_sync \
+	  $(PRIM_FILES) tests/unit/prim/tb_prim_pulse_sync.sv --Mdir $(PRIM_BUILD)/pulse_jitter -o tb \
+	  > $(PRIM_BUILD)/pulse_jitter.build.log 2>&1
+	iverilog -g2012 $(PULSE_SPACING:%=-Ptb_prim_pulse_sync.%) -o $(PRIM_BUILD)/pulse_icarus.vvp $(PRIM_FILES) \
+	  tests/unit/prim/tb_prim_pulse_sync.sv
+	@status=0; for run in pulse:1 pulse:2 pulse:3 pulse_jitter:1 pulse_jitter:2 pulse_icarus:1; do \
+	  IFS=: read name seed <<< "$$run"; log=$(PRIM_BUILD)/$$name.$$seed.log; \
+	  if [ $$name = pulse_icarus ]; then vvp -n $(PRIM_BUILD)/pulse_icarus.vvp +seed=$$seed > $$log 2>&1; \
+	  else $(PRIM_BUILD)/$$name/tb +seed=$$seed > $$log 2>&1; fi; \
+	  if grep -q '^PASS' $$log && ! grep -q -E '^ERROR|%Error' $$log; then echo "$$name seed $$seed: PASS"; \
+	  else grep -m10 -E 'ERROR|Error|FAIL' $$log; echo "FAIL $$log"; status=1; fi; \
+	done; exit $$status
 	iverilog -g2012 -o $(PRIM_BUILD)/four_state.vvp $(PRIM_FILES) tests/unit/prim/tb_prim_four_state.sv
 	vvp -n $(PRIM_BUILD)/four_state.vvp > $(PRIM_BUILD)/four_state.log 2>&1; \
 	  grep -q '^PASS' $(PRIM_BUILD)/four_state.log

@@ -1,6 +1,9 @@
 // Self-checking testbench of the synchronizers, clock wrappers, RAMs, ROMs and the single-clock FIFO
 `timescale 1ns / 1ps
-module tb_prim_basic;
+module tb_prim_basic #(
+  parameter int DESTINATION_SPACING = 6,
+  parameter int SOURCE_SPACING      = 7
+);
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -149,10 +152,18 @@ module tb_prim_basic;
     end
   end
 
-  // pulse synchronizer: pulses at least three destination cycles apart
+  // pulse synchronizer, pulses spaced as the parameters ask
+  // Source cycles between pulses are at least the gap below plus two.
+  localparam int UP_SPACING   = (DESTINATION_SPACING * 10 + SOURCE_SPACING * 34 + 33) / 34;
+  localparam int DOWN_SPACING = (DESTINATION_SPACING * 34 + SOURCE_SPACING * 10 + 9) / 10;
+  localparam int UP_GAP       = UP_SPACING > 2 ? UP_SPACING - 2 : 0;
+  localparam int DOWN_GAP     = DOWN_SPACING > 14 ? DOWN_SPACING - 2 : 12;
+
   int up_sent = 0, up_seen = 0, down_sent = 0, down_seen = 0;
+  int up_gap = 0;
   always @(posedge slow_clk) begin
-    up_pulse <= !slow_rst && !up_pulse && ($urandom_range(0, 3) == 0);
+    up_gap <= up_pulse ? 0 : up_gap + 1;
+    up_pulse <= !slow_rst && !up_pulse && up_gap >= UP_GAP && ($urandom_range(0, 3) == 0);
     if (up_pulse) up_sent <= up_sent + 1;
   end
   always @(posedge clk) if (up_out) up_seen <= up_seen + 1;
@@ -160,7 +171,7 @@ module tb_prim_basic;
   int down_gap = 0;
   always @(posedge clk) begin
     down_gap <= down_pulse ? 0 : down_gap + 1;
-    down_pulse <= !rst && !down_pulse && down_gap >= 12 && ($urandom_range(0, 3) == 0);
+    down_pulse <= !rst && !down_pulse && down_gap >= DOWN_GAP && ($urandom_range(0, 3) == 0);
     if (down_pulse) down_sent <= down_sent + 1;
   end
   always @(posedge slow_clk) if (down_out) down_seen <= down_seen + 1;
