@@ -715,4 +715,33 @@ task automatic run_tests;
   $display("memory read across a core reset done at %t", $realtime);
   test_identity();
   $display("identity and clock status done at %t", $realtime);
+  test_queued_commands();
+  $display("queued commands done at %t", $realtime);
+endtask
+
+// The PC queues more commands than the port can buffer and reads every reply byte at once, so
+// RXF# stays low until the last command byte is taken and TXE# never rises.
+task automatic test_queued_commands;
+  localparam int COMMANDS = 600;
+  byte unsigned reply [$];
+  realtime      start;
+  int           answered;
+
+  chip.stall_percent = 0;
+  start = $realtime;
+  for (int n = 0; n < COMMANDS; n++) send({8'h01, 8'(n), 8'h00, 8'h00, 8'h00, 8'h00});
+  answered = 0;
+  for (int n = 0; n < COMMANDS; n++) begin
+    receive_frame(reply, n == 0 ? 2000000 : 200000);
+    if (reply.size() != 6 || reply[0] != 8'(n) || reply[1] != 8'h00
+        || {reply[2], reply[3], reply[4], reply[5]} !== 32'h5244_4D41) begin
+      fail($sformatf("queued command %0d of %0d: reply %s, %0d command bytes still in the chip",
+                     n, COMMANDS, bytes_text(reply), chip.to_fpga.size()));
+      break;
+    end
+    answered++;
+  end
+  $display("queued commands: %0d of %0d answered in %0.1f us", answered, COMMANDS,
+           ($realtime - start) / 1000.0);
+  chip.stall_percent = 20;
 endtask
