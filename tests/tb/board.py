@@ -208,7 +208,7 @@ class Sdram:
     CODES = {1: "initialization", 2: "mode register", 3: "tRCD", 4: "tRP", 5: "tRAS", 6: "tRC",
              7: "tWR", 8: "tRFC", 9: "refresh interval", 10: "tRRD", 11: "tMRD",
              12: "bank state", 13: "DQ contention", 14: "input setup", 15: "input hold",
-             16: "CKE"}
+             16: "CKE", 17: "tXSR"}
 
     def __init__(self, handle, name: str, directory: str):
         self.handle = handle

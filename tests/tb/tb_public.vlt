@@ -20,3 +20,9 @@ public_flat_rd -module "rdma_core" -var "bus_write_data"
 
 // PHY register files that the lab tests preset and read back without MDIO frames
 public_flat_rw -module "tb_rgmii_phy" -var "mdio_regs"
+
+// USB FIFO strobes that a host port test reports when the port stops
+public_flat_rd -module "tb_usb_fifo" -var "rxf_n"
+public_flat_rd -module "tb_usb_fifo" -var "txe_n"
+public_flat_rd -module "tb_usb_fifo" -var "rd_n"
+public_flat_rd -module "tb_usb_fifo" -var "wr_n"

@@ -35,6 +35,7 @@ module tb_sdram #(
   localparam longint T_RRD     = 12_000;
   localparam longint T_RFC     = 60_000;
   localparam longint T_REFI    = 7_812_500;
+  localparam longint T_XSR     = 70_000;
   localparam longint T_INIT    = 100_000_000;
   localparam longint T_AC      = 5_400;
   localparam longint T_OH      = 2_500;
@@ -44,6 +45,9 @@ module tb_sdram #(
   localparam int     T_WR_CK   = 2;
   localparam int     T_MRD_CK  = 2;
   localparam int     CL        = 3;
+  // refreshes that may be postponed, or counted ahead
+  localparam longint POSTPONED = 8;
+  localparam longint WATCH_STEP = 1_000_000;
 
   localparam int WORDS = 1 << 24;
 
@@ -59,6 +63,7 @@ module tb_sdram #(
   int     writes       /*verilator public_flat_rw*/ = 0;
   int     inits        /*verilator public_flat_rw*/ = 0;
   int     suspended    /*verilator public_flat_rw*/ = 0;
+  int     self_refreshes /*verilator public_flat_rw*/ = 0;
   bit     pin_timing   /*verilator public_flat_rw*/ = 1'b1;
   int     load_request /*verilator public_flat_rw*/ = 0;
   int     load_done    /*verilator public_flat_rw*/ = 0;
@@ -84,6 +89,7 @@ module tb_sdram #(
   localparam int V_SETUP     = 14;
   localparam int V_HOLD      = 15;
   localparam int V_CKE       = 16;
+  localparam int V_TXSR      = 17;
 
   string file_directory;
 
@@ -155,6 +161,11 @@ module tb_sdram #(
   longint      refresh_origin = 0;
   int          refreshes_since = 0;
   longint      refresh_busy_until = 0;
+  longint      last_refresh = 0;
+  logic        refresh_lapsed = 1'b0;
+  logic        cke_previous = 1'b0;
+  logic        self_refresh = 1'b0;
+  longint      self_refresh_exit = -1_000_000;
   int          mode_cycle = -100;
   longint      last_activate = -1_000_000;
   int          cycle = 0;
@@ -265,14 +276,35 @@ module tb_sdram #(
         cancel_reads(cycle);
         suspended++;
       end
+
+      // REFRESH as CKE falls enters self refresh
+      if (cke_previous === 1'b1 && !self_refresh && decode() == C_REFRESH) begin
+        for (int b = 0; b < 4; b++) begin
+          if (bank_open[b]) violation(V_STATE, "SELF REFRESH with an open bank");
+          else if (now < bank_ready[b]) violation(V_TRP, "SELF REFRESH within tRP");
+        end
+        if (now < refresh_busy_until) violation(V_TRFC, "SELF REFRESH within tRFC of REFRESH");
+        if (!initialized) violation(V_INIT, "SELF REFRESH before initialization");
+        self_refresh = 1'b1;
+        self_refreshes++;
+      end
     end else begin
       command = decode();
       bank = int'(ba);
       all_banks = addr[10];
 
-      // tRFC, tMRD and power-up lockout
+      // self refresh exit restarts the refresh accounting
+      if (self_refresh) begin
+        self_refresh = 1'b0;
+        self_refresh_exit = now;
+        restart_refresh(now);
+      end
+
+      // tRFC, tMRD, tXSR and power-up lockout
       if (command != C_INHIBIT && command != C_NOP) begin
         if (now < refresh_busy_until) violation(V_TRFC, "command within tRFC of REFRESH");
+        if (now - self_refresh_exit < T_XSR)
+          violation(V_TXSR, "command within tXSR of self refresh exit");
         if (cycle - mode_cycle < T_MRD_CK) violation(V_TMRD, "command within tMRD of LOAD MODE");
         if (!initialized && !precharged_all && now - first_edge < T_INIT)
           violation(V_INIT, "command before the 100 us power-up wait");
@@ -387,6 +419,11 @@ module tb_sdram #(
           if (!initialized && !precharged_all) violation(V_INIT, "REFRESH before PRECHARGE ALL");
           refresh_busy_until = now + T_RFC;
           refreshes_since++;
+          last_refresh = now;
+          // A lapse is reported once, and credit is capped so that it never hides a later one.
+          if (refresh_lapsed) restart_refresh(now);
+          else if (initialized && longint'(refreshes_since) - refresh_intervals(now) > POSTPONED)
+            refreshes_since = int'(refresh_intervals(now) + POSTPONED);
           if (!initialized) init_refreshes++;
           check_initialized(now);
         end
@@ -412,24 +449,17 @@ module tb_sdram #(
           // Initialization after a controller reset is legal, so the refresh accounting restarts.
           if (initialized) begin
             inits++;
-            refresh_origin = now;
-            refreshes_since = 0;
+            restart_refresh(now);
           end
           check_initialized(now);
         end
 
         default: ;
       endcase
-
-      if (initialized) begin
-        for (int b = 0; b < 4; b++)
-          if (bank_open[b] && !bank_overdue[b] && now - bank_activate[b] > T_RAS_MAX) begin
-            violation(V_TRAS, $sformatf("bank %0d open longer than tRAS max", b));
-            bank_overdue[b] = 1'b1;
-          end
-      end
     end
 
+    cke_previous = cke;
+    check_limits(now);
     drive_next(cycle);
   end
 
@@ -437,10 +467,44 @@ module tb_sdram #(
     if (!initialized && precharged_all && init_refreshes >= 2 && mode_set) begin
       initialized = 1'b1;
       inits++;
-      refresh_origin = now;
-      refreshes_since = 0;
+      restart_refresh(now);
     end
   endtask
+
+  task automatic restart_refresh(input longint now);
+    refresh_origin = now;
+    refreshes_since = 0;
+    last_refresh = now;
+    refresh_lapsed = 1'b0;
+  endtask
+
+  function automatic longint refresh_intervals(input longint now);
+    return (now - refresh_origin) / T_REFI;
+  endfunction
+
+  // tRAS max and the refresh requirement hold at all times, with CKE low and with the clock
+  // stopped, so they are checked at every edge and every WATCH_STEP as well.
+  task automatic check_limits(input longint now);
+    longint behind;
+    for (int b = 0; b < 4; b++)
+      if (bank_open[b] && !bank_overdue[b] && now - bank_activate[b] > T_RAS_MAX) begin
+        violation(V_TRAS, $sformatf("bank %0d open longer than tRAS max", b));
+        bank_overdue[b] = 1'b1;
+      end
+
+    if (!initialized || self_refresh || refresh_lapsed) return;
+    behind = refresh_intervals(now) - longint'(refreshes_since);
+    if (now - last_refresh > (POSTPONED + 1) * T_REFI || behind > POSTPONED) begin
+      refresh_lapsed = 1'b1;
+      violation(V_REFRESH, $sformatf("%0d ns since the last refresh, %0d intervals behind",
+                                     (now - last_refresh) / 1000, behind));
+    end
+  endtask
+
+  initial forever begin
+    #(WATCH_STEP);
+    check_limits($time);
+  end
 
   task automatic store_word(input longint now);
     logic [23:0] index;

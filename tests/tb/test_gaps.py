@@ -6,7 +6,7 @@ from cocotb.triggers import FallingEdge, First, RisingEdge, Timer
 
 import registers as reg
 from board import TestbenchError, now_ps
-from env import Env, QpSettings, bring_up, host_base, mark_board_dirty
+from env import PAGE, Env, QpSettings, bring_up, host_base, mark_board_dirty
 from esino_lab import protocol as hp
 
 MTU = 4096
@@ -730,6 +730,82 @@ async def test_reset_button_hold(dut):
     env = await bring_up(dut)
     await env.peers[(0, 0)].read(0, MTU)
     await env.wait_idle()
+
+
+BUTTON_HOLD_US = 150
+BUTTON_PRESSES = 4
+BLOCK = 512
+
+
+async def sdram_differences(env, pages):
+    """Host blocks of the given pages whose SDRAM words differ from the bytes loaded."""
+    differing = []
+    for page in sorted(pages):
+        for address in range(page * PAGE, (page + 1) * PAGE, BLOCK):
+            channel, index = env.sdram_index(address)
+            words = await env.sdrams[channel].dump(index, index + BLOCK // 4 - 1)
+            stored = b"".join(word.to_bytes(4, "little") for word in words)
+            if stored != env.memory.read(address, BLOCK):
+                differing.append(address)
+    return differing
+
+
+async def button_traffic(env, press):
+    """READs of 8 to 16 KB on every port, at offsets of their own for each press."""
+    lengths = (2 * MTU, 3 * MTU + 100, 4 * MTU, 2 * MTU + 1000)
+    for port in ALL_PORTS:
+        peer = env.peers[(port, 0)]
+        for index in range(3):
+            length = lengths[(port + index + press) % len(lengths)]
+            await peer.read(press * 0x2_0000 + index * 5 * MTU + 0x1003 * (port & 1), length)
+
+
+async def set_up_again(env):
+    """What a press asks of the PC: a sync, then the bridges and every QP set up again."""
+    env.forget_peers()
+    env.host.resync()
+    await env.host.sync()
+    for phy in env.phys:
+        phy.tolerate_cut = False
+    await env.configure_bridges()
+    for port in ALL_PORTS:
+        await env.configure_port(port)
+    await env.wait_links(ALL_PORTS)
+
+
+@cocotb.test()
+async def test_reset_button_mid_traffic(dut):
+    """Four presses of 150 us while READs run on every port, each followed by the bring-up
+    again. The SDRAM model checks tRAS max and the refresh requirement throughout, CKE low
+    included, every host page loaded before the first press still holds its bytes in the SDRAM
+    arrays after the last, and READs of them return every byte."""
+    env = await bring_up(dut, ports=ALL_PORTS)
+    await button_traffic(env, 0)
+    loaded = set(env.loaded_pages)
+    for press in range(BUTTON_PRESSES):
+        if press:
+            await button_traffic(env, press)
+        env.tolerate_cut_frames()
+        await env.run_for(20 + 7 * press)
+        starts = [sdram.initializations() for sdram in env.sdrams]
+        dut.reset_button_n.value = 0
+        # no check during the press, so that every violation of it is counted first
+        await Timer(BUTTON_HOLD_US, unit="us")
+        dut.reset_button_n.value = 1
+        await Timer(50, unit="us")
+        env.check()
+        counts = [sdram.initializations() - start for sdram, start in zip(env.sdrams, starts)]
+        dut._log.info(f"press {press + 1}: SDRAM initializations {counts}")
+        await set_up_again(env)
+    mark_board_dirty()
+
+    differing = await sdram_differences(env, loaded)
+    if differing:
+        listed = ", ".join(f"0x{address:08x}" for address in differing[:8])
+        raise TestbenchError(f"{len(differing)} host blocks loaded before the first press changed "
+                             f"in the SDRAM arrays: {listed}")
+    await button_traffic(env, 0)
+    await env.wait_idle(timeout_us=3000)
 
 
 async def lose_lock(dut, env, ports, mid_traffic):

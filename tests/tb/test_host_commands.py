@@ -240,6 +240,81 @@ async def test_command_first_cycle_after_usb_reset(dut):
     assert (after >> 8) & 0xFF == events + 2, f"RESET_EVENTS 0x{after:08x}, {events} usb before"
 
 
+# commands queued beyond the port's buffers
+
+SCRATCH_VALUE = 0x7E5A_7DA5
+QUEUED_REGISTERS = ((reg.ID, reg.ID_VALUE), (reg.SCRATCH, SCRATCH_VALUE),
+                    (reg.VERSION, reg.VERSION_VALUE))
+
+
+async def queued_reads(env, count: int, timeout_us: float = 2000.0) -> None:
+    """count register reads written into the USB chip at once, as fast as it takes them, with
+    every reply byte read as it comes, so that TXE# stays low. Every reply must come in order
+    with its value, the last within timeout_us of handing the last block to the chip."""
+    expected = []
+    stream = bytearray()
+    for index in range(count):
+        tag = index & 0xFF
+        address, data = QUEUED_REGISTERS[index % len(QUEUED_REGISTERS)]
+        stream += frame(hp.OP_READ, tag, address=address)
+        expected.append((tag, hp.STATUS_OK, data.to_bytes(4, "big")))
+
+    # The tags repeat every 256 commands, so the replies are split here by their length alone.
+    replies = []
+    unescaper = hp.Unescaper()
+
+    def take(data):
+        for byte in data:
+            if unescaper.feed(byte) is None or len(unescaper.frame) < 2:
+                continue
+            tag, status = unescaper.frame[0], unescaper.frame[1]
+            length = (hp.reply_length(hp.OP_READ) if status == hp.STATUS_OK
+                      else hp.failed_reply_length(hp.OP_READ, status))
+            if len(unescaper.frame) == 1 + length:
+                replies.append((tag, status, bytes(unescaper.frame[2:])))
+                unescaper.frame = None
+
+    env.host.resync()
+    position = len(env.usb.received)
+    await env.usb.write(bytes(stream))
+    written_ps = now_ps()
+    deadline = written_ps + int(timeout_us * 1e6)
+    while len(replies) < count and now_ps() < deadline:
+        await Timer(2, unit="us")
+        env.usb.collect()
+        take(bytes(env.usb.received[position:]))
+        position = len(env.usb.received)
+    env.host.resync()
+
+    if len(replies) < count:
+        usb = env.usb.handle
+        raise TestbenchError(
+            f"{count} queued reads: {len(replies)} replies within {timeout_us:.0f} us of the last "
+            f"command block, {value(usb.in_level)} bytes still in the USB chip, RXF# "
+            f"{value(usb.rxf_n)}, TXE# {value(usb.txe_n)}, RD# {value(usb.rd_n)}, WR# "
+            f"{value(usb.wr_n)}")
+    wrong = [index for index, (got, wanted) in enumerate(zip(replies, expected)) if got != wanted]
+    if wrong or len(replies) != count:
+        index = wrong[0] if wrong else count
+        raise TestbenchError(f"{count} queued reads: {len(replies)} replies, {len(wrong)} wrong, "
+                             f"the first at reply {index}: {replies[index:index + 1]}")
+    env.dut._log.info(f"{count} queued reads answered in order, the last within "
+                      f"{(now_ps() - written_ps) / 1e6:.0f} us of the last command block")
+
+
+@cocotb.test()
+async def test_commands_queued_beyond_buffers(dut):
+    """300 and then 600 register reads written into the USB chip at once, 2,100 and 4,200 bytes,
+    with the PC reading every reply byte as it comes. The second batch is more than the chip's
+    4 KB receive FIFO holds, so RXF# stays low while replies wait, and still every command is
+    answered in order."""
+    env = await bring_up(dut, ports=())
+    await env.host.write(reg.SCRATCH, SCRATCH_VALUE)
+    await queued_reads(env, 300)
+    await queued_reads(env, 600)
+    assert await env.host.read(reg.SCRATCH) == SCRATCH_VALUE
+
+
 # memory read
 
 @cocotb.test()

@@ -9,6 +9,7 @@ import registers as reg
 from board import TestbenchError
 from env import bring_up
 from esino_lab import protocol as hp
+from esino_lab import registers as table
 
 MTU = 4096
 
@@ -237,3 +238,116 @@ async def test_trace_command_during_capture(dut):
     assert words[0] | words[1] << 32 | (words[2] & 0xFF) << 64 == entries[1], \
         "register readout differs from the trace command"
     env.check()
+
+
+# register fields
+
+FIELD_PORTS = (0, 1, 2, 3)
+ALL_ONES = 0xFFFF_FFFF
+
+
+def field_mask(name):
+    return sum(field.mask for field in table.register(name).fields)
+
+
+def field_qps(port):
+    return range(table.QPS) if port == 0 else (0, table.QPS - 1)
+
+
+def rw_instances():
+    """Every RW register of the table at every port and at the QPs of field_qps, QP_CTRL last
+    in each engine, since QP_INIT_PSN is ignored once the QP is enabled."""
+    names = [name for name, register in table.REGISTERS.items() if register.access == "RW"]
+    names.sort(key=lambda name: name == "QP_CTRL")
+    for name in names:
+        window = table.WINDOWS[table.register(name).window]
+        if not window.stride:
+            yield name, table.address(name)
+            continue
+        for port in FIELD_PORTS:
+            if not table.register(name).per_qp:
+                yield f"{name}[{port}]", table.address(name, port=port)
+                continue
+            for qp in field_qps(port):
+                yield f"{name}[{port}.{qp}]", table.address(name, port=port, qp=qp)
+
+
+async def write_then_read(env, address, data):
+    (write, _), (read, payload) = await env.host.transact([
+        (hp.OP_WRITE, {"address": address, "data": data}), (hp.OP_READ, {"address": address})])
+    return write, read, struct.unpack(">I", payload)[0]
+
+
+@cocotb.test()
+async def test_register_fields(dut):
+    """Every RW register written with all ones reads back exactly its fields, and written with
+    zero reads zero, except where the interface description gives a field its own rule. With no
+    QP set up and no traffic, the writes have no effect beyond the register."""
+    env = await bring_up(dut, ports=(), timeout_us=1000)
+    problems = []
+
+    def compare(label, written, seen, wanted, care=ALL_ONES):
+        if (seen & care) != (wanted & care):
+            problems.append(f"{label}: wrote 0x{written:08x}, read 0x{seen:08x}, expected "
+                            f"0x{wanted:08x}" + ("" if care == ALL_ONES else
+                                                 f" in bits 0x{care:08x}"))
+
+    async def check(label, address, data, wanted, care=ALL_ONES, accept=()):
+        write, read, seen = await write_then_read(env, address, data)
+        if write != hp.STATUS_OK or read != hp.STATUS_OK:
+            problems.append(f"{label}: write of 0x{data:08x} status {write}, read status {read}")
+        elif seen not in accept:
+            compare(label, data, seen, wanted, care)
+        return seen
+
+    async def mdio_idle():
+        for _ in range(100):
+            if not await env.host.read(reg.MDIO_STATUS) & reg.MDIO_BUSY:
+                return
+            await Timer(1, unit="us")
+        raise TestbenchError("MDIO_STATUS still busy 100 us after the frame")
+
+    instances = 0
+    for label, address in rw_instances():
+        instances += 1
+        name = label.split("[")[0]
+        mask = field_mask(name)
+        if name == "QP_VA_HI":
+            # bits [63:32] of the base, all 32 bits, though the table lists no field
+            mask = ALL_ONES
+        if name == "QP_CTRL":
+            # From disabled, one write sets enable and mode together. The window of 127 reads
+            # as 64 and bit 31 only clears the error state, so it reads zero.
+            await check(label, address, ALL_ONES, 0x0000_4003)
+            # Zero disables the QP but keeps the mode, since it was enabled, and a window of 0
+            # reads as 1. The second zero finds the QP disabled and takes the mode.
+            await check(f"{label} first zero", address, 0, 0x0000_0102)
+            await check(f"{label} second zero", address, 0, 0x0000_0100)
+        elif name == "TRACE_CTRL":
+            # Arm, force trigger and stop are actions, so only the bits outside them are
+            # checked. Nothing is captured, and the stop below ends the capture.
+            await check(label, address, ALL_ONES, 0, care=~mask & ALL_ONES)
+            await check(f"{label} zero", address, 0, 0, care=~mask & ALL_ONES)
+            await env.host.write(address, table.encode("TRACE_CTRL", stop=1))
+        elif name == "MDIO_COMMAND":
+            # Each write starts a frame, a read of absent PHY 31 on port 3 and then a write to
+            # absent PHY 0 on port 0, and the next write must wait for its end.
+            await mdio_idle()
+            await check(label, address, ALL_ONES, mask)
+            await mdio_idle()
+            await check(f"{label} zero", address, 0, 0)
+            await mdio_idle()
+        elif name.endswith("_SEED"):
+            # Where zero is replaced by 0x0001 is not stated, so either value passes.
+            await check(label, address, ALL_ONES, mask)
+            await check(f"{label} zero", address, 0, 0, accept=(0, 1))
+        else:
+            # TIMEOUT_US refuses only 1 to 299, so 0xFFFF and 0 are both taken.
+            await check(label, address, ALL_ONES, mask)
+            await check(f"{label} zero", address, 0, 0)
+
+    dut._log.info(f"{instances} register instances written and read back")
+    for line in problems:
+        dut._log.info(f"register field: {line}")
+    env.check()
+    assert not problems, f"{len(problems)} register read-backs differ: " + "; ".join(problems)

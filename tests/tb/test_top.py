@@ -368,6 +368,66 @@ async def test_nak_sequence_replay(dut):
     assert peer.requester.counters["naks_sent"] >= 1
 
 
+EV_ACK_RECEIVED, EV_NAK_RECEIVED, EV_ACK_DROPPED = 6, 7, 13
+TRACE_NEVER = 1 << 12
+
+
+@cocotb.test()
+async def test_nak_syndrome_reserved_bit(dut):
+    """The reserved syndrome bit 7 changes nothing: an Acknowledge with syndrome 0x9F is an ACK,
+    and one with 0xE0 is a sequence error NAK, which acknowledges the PSN before it and replays
+    from its own, and raises EV_NAK_RECEIVED."""
+    # The timer is off, so that only the NAK can replay and QP_EPOCH counts it alone.
+    first = 0x100
+    env = await bring_up(dut, settings=QpSettings(auto_ack=False, start_psn=first), timeout_us=0)
+    peer = env.peers[(0, 0)]
+    await env.host.write_many([(reg.TRACE_TRIGGER, TRACE_NEVER), (reg.TRACE_PRETRIGGER, 4095),
+                               (reg.TRACE_CTRL, 1)])
+    await peer.read(0, 3 * MTU)
+    assert await responses(env, peer, 3) == [first, first + 1, first + 2]
+    epoch = await env.qp_register(0, 0, "QP_EPOCH")
+    dropped = await env.qp_register(0, 0, "QP_ACKS_DROPPED")
+
+    peer.requester.send_nak(first, syndrome=0x9F)
+    env.flush(peer)
+    await env.run_for(10)
+    acked_after_ack = await env.qp_register(0, 0, "QP_ACKED_PSN")
+
+    peer.requester.send_nak(first + 2, syndrome=0xE0)
+    env.flush(peer)
+    await env.run_for(60)
+    replayed = Psns(peer.take_responses())
+    acked, epoch_after, dropped_after = await env.host.read_many(
+        [reg.qp(0, 0, name) for name in ("QP_ACKED_PSN", "QP_EPOCH", "QP_ACKS_DROPPED")])
+
+    await env.host.write(reg.TRACE_CTRL, 4)
+    stored = (await env.host.read(reg.TRACE_STATUS) >> 3) & 0x1FFF
+    entries = [((entry >> 18) & 0xF, entry & 0x3FFF) for entry in await env.host.trace(0, stored)
+               if (entry >> 22) & 3 == 0 and (entry >> 14) & 0xF == 0
+               and (entry >> 18) & 0xF in (EV_ACK_RECEIVED, EV_NAK_RECEIVED, EV_ACK_DROPPED)]
+
+    problems = []
+    if acked_after_ack != first:
+        problems.append(f"QP_ACKED_PSN {acked_after_ack} after the ACK with syndrome 0x9F")
+    if acked != first + 1:
+        problems.append(f"QP_ACKED_PSN {acked} after the NAK with syndrome 0xE0, expected "
+                        f"{first + 1}")
+    if replayed != [first + 2]:
+        problems.append(f"responses after the NAK {replayed}, expected a replay from {first + 2}")
+    if (epoch_after - epoch) & 0xFF != 1:
+        problems.append(f"QP_EPOCH went from {epoch} to {epoch_after}")
+    if dropped_after != dropped:
+        problems.append(f"QP_ACKS_DROPPED went from {dropped} to {dropped_after}")
+    wanted = [(EV_ACK_RECEIVED, first), (EV_NAK_RECEIVED, first + 2)]
+    if entries != wanted:
+        problems.append(f"Acknowledge events {entries}, expected {wanted}")
+    assert not problems, "; ".join(problems)
+
+    peer.requester.send_ack(first + 2)
+    env.flush(peer)
+    await env.run_for(10)
+
+
 @cocotb.test()
 async def test_nak_placement_replay(dut):
     """Second review rule 3: the sequence error NAK waits for every earlier response."""
