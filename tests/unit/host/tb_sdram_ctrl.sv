@@ -147,6 +147,15 @@ module tb_sdram_ctrl #(
     return address;
   endfunction
 
+  task automatic random_commands(input int count);
+    for (int n = 0; n < count; n++) begin
+      int words;
+      words = $urandom_range(1, 128);
+      command($urandom_range(0, 2) == 0, random_address(words), words);
+    end
+    drain();
+  endtask
+
   task automatic drain();
     int cycles;
     cycles = 0;
@@ -237,12 +246,7 @@ module tb_sdram_ctrl #(
     end
     @(posedge clk);
     #1;
-    for (int n = 0; n < 100; n++) begin
-      int words;
-      words = $urandom_range(1, 128);
-      command($urandom_range(0, 2) == 0, random_address(words), words);
-    end
-    drain();
+    random_commands(100);
   endtask
 
   // bridge reset monitor
@@ -380,12 +384,7 @@ module tb_sdram_ctrl #(
     read_kept();
     drain();
     bridge_watch = 1'b0;
-    for (int n = 0; n < 100; n++) begin
-      int words;
-      words = $urandom_range(1, 128);
-      command($urandom_range(0, 2) == 0, random_address(words), words);
-    end
-    drain();
+    random_commands(100);
   endtask
 
   initial begin
