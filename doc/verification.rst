@@ -44,6 +44,7 @@ cumulative ACK, record retirement                       test_ack_cumulative
 ACK crossing a replay                                   test_ack_crossing_replay
 ACK out of range, other syndromes                       test_ack_out_of_range
 sequence error NAK received, replay                     test_nak_sequence_replay
+reserved syndrome bit 7 set on an ACK and on a NAK      test_nak_syndrome_reserved_bit
 window 1 and window limit                               test_window_one, test_window_limit
 lost responses and ACKs on two ports                    test_lost_responses_and_acks
 stale completions after a replay                        test_stale_completions
@@ -104,8 +105,11 @@ the counted value (RX_FRAMES and TX_FRAMES)
 the same for STALE_COMPLETIONS, FAILED_COMPLETIONS,     test_counter_clear_meets_increment_engine_host
 XBAR_FAILED and XBAR_GEN_DROPPED
 SDRAM timing                                            the SDRAM model's checks, in every test
+four button presses of 150 us in traffic, refresh,      test_reset_button_mid_traffic
+tRAS max and host memory kept
 register map, unmapped addresses, VERSION               test_version, test_late_answers,
                                                         unit-hostport: test_registers
+every RW register's fields, all ones and zero           test_register_fields
 bus timeout, late answers discarded, units that owe     test_late_answers, unit-hostport:
 an answer, a timed-out write that takes effect, an      test_late_answer
 answer in cycle 512 and one in cycle 513
@@ -218,8 +222,8 @@ first access completes with an error status after 257 cycles and the test fails,
 ``test_late_answers``.
 
 At the top level, ``test_reset_button_hold`` presses the button for 25 ns and requires every
-domain reset to last at least 64 core cycles with the power-on reset and the PHY resets left
-alone. ``test_pll_lock_loss`` takes the PLL out of lock while the board is idle and requires the
+domain reset to last at least 64 core cycles with the power-on reset, the PHY resets and the
+SDRAM controllers' own reset left alone, and no SDRAM initialized again. ``test_pll_lock_loss`` takes the PLL out of lock while the board is idle and requires the
 power-on reset, every domain reset and the PHY resets during the loss, the core reset's release
 2,047 to 2,053 core cycles after lock returns, the SDRAM cold start and READs on two ports
 afterwards. ``test_pll_lock_loss_mid_traffic`` does the same with READs running. It found that a
@@ -333,6 +337,8 @@ memory read limits, status 0x02                         test_memory_read_limits
 memory read and a clk125 reset of its channel, then     test_memory_read_meets_clk125_reset
 a memory read that works
 memory read outside host memory, status 0x04            test_memory_read_outside_memory
+600 commands queued in the USB chip at once, every      test_commands_queued_beyond_buffers,
+reply read as it comes                                  unit-hostport: test_queued_commands
 BUILD registers without ROM content                     test_build_identity_reads_zero
 CLOCK_STATUS                                            test_clock_status
 identify, clocks, PHY links and delay mode              test_lab_identify, test_lab_clocks,
