@@ -474,6 +474,14 @@ async def bring_up(dut, ports=(0,), qps=(0,), settings: Optional[QpSettings] = N
     else:
         await env.reset_domain("core")
     await env.settle()
+    await set_up(env, ports, qps, settings, bridge, timeout_us, retry_limit)
+    return env
+
+
+async def set_up(env: Env, ports=(0,), qps=(0,), settings: Optional[QpSettings] = None,
+                 bridge: Optional[dict] = None, timeout_us: int = 300,
+                 retry_limit: int = 7) -> None:
+    """The sync, then the bridges and the QPs of the given ports through the host port."""
     env.host.resync()
     await env.host.sync()
     for phy in env.phys:
@@ -482,4 +490,3 @@ async def bring_up(dut, ports=(0,), qps=(0,), settings: Optional[QpSettings] = N
     for port in ports:
         await env.configure_port(port, qps, settings, timeout_us, retry_limit)
     await env.wait_links(ports)
-    return env

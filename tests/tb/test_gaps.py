@@ -6,7 +6,7 @@ from cocotb.triggers import FallingEdge, First, RisingEdge, Timer
 
 import registers as reg
 from board import TestbenchError, now_ps
-from env import PAGE, Env, QpSettings, bring_up, host_base, mark_board_dirty
+from env import PAGE, Env, QpSettings, bring_up, host_base, mark_board_dirty, set_up
 from esino_lab import protocol as hp
 
 MTU = 4096
@@ -760,19 +760,6 @@ async def button_traffic(env, press):
             await peer.read(press * 0x2_0000 + index * 5 * MTU + 0x1003 * (port & 1), length)
 
 
-async def set_up_again(env):
-    """What a press asks of the PC: a sync, then the bridges and every QP set up again."""
-    env.forget_peers()
-    env.host.resync()
-    await env.host.sync()
-    for phy in env.phys:
-        phy.tolerate_cut = False
-    await env.configure_bridges()
-    for port in ALL_PORTS:
-        await env.configure_port(port)
-    await env.wait_links(ALL_PORTS)
-
-
 @cocotb.test()
 async def test_reset_button_mid_traffic(dut):
     """Four presses of 150 us while READs run on every port, each followed by the bring-up
@@ -796,7 +783,9 @@ async def test_reset_button_mid_traffic(dut):
         env.check()
         counts = [sdram.initializations() - start for sdram, start in zip(env.sdrams, starts)]
         dut._log.info(f"press {press + 1}: SDRAM initializations {counts}")
-        await set_up_again(env)
+        # what a press asks of the PC: a sync, then the bridges and every QP set up again
+        env.forget_peers()
+        await set_up(env, ports=ALL_PORTS)
     mark_board_dirty()
 
     differing = await sdram_differences(env, loaded)
