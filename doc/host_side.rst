@@ -197,8 +197,8 @@ address maps to bank, row and column, and the page policy, are the controller's 
 stated in its source. Read data is captured in the input registers of the PIO cells on clk125.
 
 The controller's own reset comes only from the PLL lock, at power-up and when lock is lost, and
-ends eight core cycles after lock returns. After the board's power-on reset the controller waits 200 us and runs the initialization sequence
-of the part. After a loss of lock it skips the wait: it issues PRECHARGE ALL eight cycles after
+ends eight core cycles after lock returns. After FPGA configuration the controller waits 200 us
+from the end of its own reset and then runs the initialization sequence of the part. After a loss of lock it skips the wait: it issues PRECHARGE ALL eight cycles after
 its reset ends, which closes a row that the lock loss cut off in mid-access, and then runs the
 refreshes and the mode load of the initialization. CKE is low while that reset is held, and an
 open row stays open, so a loss of lock must end well inside tRAS max (100 us, an assumed figure).

@@ -44,8 +44,9 @@ Loading the bitstream into the FPGA, or into the board's configuration flash, is
 project's tools. It needs the board's programming cable and that cable's own software, and the
 project neither provides nor tests either. This step is board only.
 
-At power-on the PLL locks, the power-on reset ends and each SDRAM controller waits 200 us before
-it initializes its SDRAM. The host port then waits for a sync command (Interface description,
+At power-on the PLL locks, and each SDRAM controller waits 200 us from the end of its own reset,
+eight core cycles after lock, before it initializes its SDRAM. The power-on reset of the rest of
+the design ends 41 us after lock. The host port then waits for a sync command (Interface description,
 Synchronization), which the package sends by itself on its first command. LED n blinks at 1 Hz
 until port n's link is usable.
 

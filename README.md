@@ -302,5 +302,5 @@ Each entry is open. Figures name the run that produced them.
     eight refreshes postponed) follows JEDEC's DDR rule, since the SDR rule bounds only the
     64 ms period. Test inputs run from the receive side of the USB chip model, whose receive FIFO
     is 4 KB, so the queued-command test leaves 274 bytes in the chip where a real FT232H holds
-    fewer. The 979.9 Mb/s per port at a bridge latency of 7,425 cycles is derived in Latency
-    bounds, not measured here.
+    fewer. The rate within about 1% of line rate at a bridge latency of 7,425 cycles is
+    estimated in Latency bounds, not measured here.
