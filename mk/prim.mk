@@ -10,7 +10,7 @@ PRIM_FIFO_CONFIGS := plain:8:1:4:100000: small:8:1:12:100000:+define+PRIM_SYNC_J
 
 # pulse stimulus spacing in destination plus source cycles, from the prim_pulse_sync row of
 # Unit interfaces, Primitive wrappers
-PULSE_SPACING := DESTINATION_SPACING=6 SOURCE_SPACING=7
+PULSE_SPACING := DESTINATION_SPACING=3 SOURCE_SPACING=0
 
 .PHONY: lint-prim unit-prim
 lint-prim:
