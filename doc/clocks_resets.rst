@@ -82,7 +82,8 @@ in-band link status                      rxc[n], core      prim_sync            
 receive clock toggle (rxc[n] / 8)        rxc[n], core      prim_sync, four bits         level    1
 link status and frame toggle of mac_tx   core, clk125      prim_sync                    level    4
 bridge core cycle count                  core, clk125      prim_sync, Gray code         pointer  2
-core reset and settings toggle           core, clk125      prim_sync in the bridge      level    2
+core reset and settings toggle           core, clk125      prim_sync in the bridge,     level    2
+                                                           from flops of the bridge
 bridge refused beat count                clk125, core      prim_sync, Gray code         pointer  2
 bridge settings                          core, clk125      held, loaded after the       held     2
                                                            settings toggle
@@ -104,8 +105,9 @@ The PLL lock enters the core twice. The reset control takes it through its reset
 and ``rdma_core`` takes it as a status bit through a ``prim_sync`` of its own, which
 CLOCK_STATUS[0] reads. The status bit has no clock at its source, so it is bounded as a pin.
 
-``prim_pulse_sync`` is not used in rdma_top. Its request and its acknowledge would each count as a
-level crossing.
+``prim_pulse_sync`` is not used in rdma_top. Its toggle would count as a level crossing, and the
+joint reset of the toggle and the source reset that the destination side notes as reset
+crossings.
 
 Bounds
 ~~~~~~
@@ -126,9 +128,10 @@ level    one period of the faster clock                    Keeps the synchronize
 storage  one period of the faster clock                    A word leaves the write port on the same
                                                            edge as its pointer, which then needs two
                                                            read cycles in its synchronizer.
-held     one period of the receiving clock                 The settings change on the core edge of
-                                                           the toggle and are loaded two clk125
-                                                           edges after the toggle is first captured.
+held     one period of the receiving clock                 The settings change a core cycle before
+                                                           the bridge's copy of the toggle and are
+                                                           loaded two clk125 edges after the toggle
+                                                           is first captured.
 reset    two periods of the receiving clock                A reset level lasts at least eight cycles
                                                            of the receiving clock, and it is seen
                                                            after at most two of routing and three of

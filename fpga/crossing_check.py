@@ -44,8 +44,12 @@ CROSSINGS = [
      None, None, "data", "register", 2),
     ("frame FIFO peer reset", "reset", r"(?P<instance>.+\.(?:read|write)_reset_sync)\.chain\[",
      "prim_sync.sv", None, "data", "register", 16),
-    ("pulse synchronizer handshake", "level", r"(?P<instance>.+\.pulse_(?:request|acknowledge)_sync)\.chain\[",
+    ("pulse synchronizer toggle", "level", r"(?P<instance>.+\.pulse_toggle_sync)\.chain\[",
      "prim_sync.sv", None, "data", "register", 0),
+    ("pulse synchronizer joint reset", "reset", r"(?P<instance>.+)\.toggle$",
+     "prim_pulse_sync.sv", None, "reset", "register", 0),
+    ("pulse synchronizer source reset", "reset", r"(?P<instance>.+)\.source_reset_seen$",
+     "prim_pulse_sync.sv", None, "reset", "register", 0),
     ("in-band link status", "level", r"(?P<instance>(?:.+\.)?link_sync)\.chain\[",
      "prim_sync.sv", None, "data", "register", 4),
     ("receive clock toggle", "level", r"(?P<instance>(?:.+\.)?toggle_synchronizer)\.chain\[",
@@ -78,6 +82,11 @@ CROSSINGS = [
     ("SDRAM cold-start flag", "reset", None,
      "sdram_ctrl.sv", None, "reset", "register", 2),
 ]
+
+# Loads that the launching register of a level or pointer crossing may drive. Such a crossing is
+# held to one clock period, which a register whose loads spread across the die cannot be sure to
+# meet, so it starts from a register of its own near the synchronizer.
+LAUNCH_LOADS = 32
 
 # Inputs that change at any time. A path from one of them must end in a listed synchronizer;
 # paths from other pins belong to the I/O budgets.
@@ -137,7 +146,7 @@ def bound_of(kind, source_clock, sink_clock, scale=1.0):
     return BOUNDS[kind](source_period, sink_period) * scale
 
 
-def judge(crossings, scale=1.0):
+def judge(crossings, scale=1.0, launch_loads=LAUNCH_LOADS):
     """Listing, structure, bound and skew failures of crossing records, which gain their bound."""
     failures = []
     skews = {}
@@ -157,6 +166,10 @@ def judge(crossings, scale=1.0):
         if crossing["delay_ns"] > bound:
             failures.append(f"{crossing['row']} {crossing['source']} -> {crossing['sink']}: "
                             f"{crossing['delay_ns']:.3f} ns is over its bound of {bound:.3f} ns")
+        loads = crossing.get("launch_loads")
+        if crossing["kind"] in ("level", "pointer") and loads is not None and loads > launch_loads:
+            failures.append(f"{crossing['row']} {crossing['source']} -> {crossing['sink']}: "
+                            f"launching register drives {loads} loads, over {launch_loads}")
         if crossing["kind"] == "pointer":
             skews.setdefault(crossing["instance"], []).append(crossing)
 
@@ -410,6 +423,9 @@ class Netlist:
         self.arrival_memo[key] = result
         return result
 
+    def loads(self, cell_name, port):
+        return len(self.nets[self.cells[cell_name]["ports"][port]].users)
+
     def register_names(self, cell_name):
         """The cell name and every name of the net on the register's output."""
         names = [cell_name]
@@ -500,6 +516,7 @@ def extract(context):
                 "sink_register": netlist.readable(cell_name),
                 "sink_port": port,
                 "sink_clock": clock,
+                "launch_loads": netlist.loads(source_cell, source_port) if source_type == "register" else None,
                 "delay_ns": round(arrival + wire, 3),
                 "routing_ns": round(routing + wire, 3),
                 "logic_levels": levels,
@@ -508,9 +525,9 @@ def extract(context):
     return crossings, synchronous_inputs
 
 
-def build_report(crossings, synchronous_inputs, scale=1.0):
-    failures, skews = judge(crossings, scale)
-    return {"bound_scale": scale, "pass": not failures, "failures": failures,
+def build_report(crossings, synchronous_inputs, scale=1.0, launch_loads=LAUNCH_LOADS):
+    failures, skews = judge(crossings, scale, launch_loads)
+    return {"bound_scale": scale, "launch_loads": launch_loads, "pass": not failures, "failures": failures,
             "rows": row_counts(crossings), "skew": skews, "synchronous_inputs": synchronous_inputs,
             "crossings": sorted(crossings, key=lambda c: (c["row"] or "", c["sink"], c["source"]))}
 
@@ -536,6 +553,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="crossing report written inside nextpnr")
     parser.add_argument("--scale", type=float, default=1.0, help="factor on every bound")
+    parser.add_argument("--launch-loads", type=int, default=LAUNCH_LOADS,
+                        help="loads allowed on the launching register of a level or pointer crossing")
     parser.add_argument("--out", help="report to write after judging again")
     args = parser.parse_args()
     try:
@@ -547,7 +566,7 @@ def main():
     except (OSError, ValueError, KeyError, TypeError) as problem:
         print(f"crossings: cannot read {args.report}: {problem}")
         return 2
-    report = build_report(crossings, synchronous_inputs, args.scale)
+    report = build_report(crossings, synchronous_inputs, args.scale, args.launch_loads)
     if crashed:
         report["failures"][:0] = crashed
         report["pass"] = False

@@ -123,8 +123,8 @@ timing-judge-test: crossing-check-test
 
 # The crossing check on a small two-clock top with one of each crossing primitive. The plain top
 # must pass. A copy with planted faults (a flip-flop straight across the clocks, two registers
-# merged ahead of a synchronizer) and the plain top's report judged at a hundredth of its bounds
-# must fail, each with its own message.
+# merged ahead of a synchronizer), the plain top's report judged at a hundredth of its bounds and
+# judged with no load allowed on a launching register must fail, each with its own message.
 CROSSING_BUILD   := $(BUILD)/crossing
 CROSSING_SOURCES := rtl/pkg/rdma_pkg.sv rtl/prim/prim_sync.sv rtl/prim/prim_pulse_sync.sv \
 	rtl/prim/prim_reset_sync.sv rtl/prim/prim_ram_dc.sv rtl/prim/prim_gray_pkg.sv rtl/prim/prim_fifo_async.sv \
@@ -151,4 +151,9 @@ crossing-check-test: $(CROSSING_BUILD)/plain/crossings.json $(CROSSING_BUILD)/fa
 		test $$? -eq 1 && grep -q "FAIL FIFO Gray pointer .* is over its bound" $(CROSSING_BUILD)/tight.out \
 		&& grep -q "FAIL .*_gray_sync: skew .* is over its bound" $(CROSSING_BUILD)/tight.out \
 		|| { cat $(CROSSING_BUILD)/tight.out; echo "crossing-check-test: crossing over its bound not refused"; exit 1; }
-	@echo "crossing-check-test: plain top passes, planted faults and tightened bounds refused"
+	python3 fpga/crossing_check.py --report $(CROSSING_BUILD)/plain/crossings.json --launch-loads 0 \
+		> $(CROSSING_BUILD)/loads.out; \
+		test $$? -eq 1 && grep -q "FAIL in-band link status .*: launching register drives 1 loads, over 0" \
+		$(CROSSING_BUILD)/loads.out \
+		|| { cat $(CROSSING_BUILD)/loads.out; echo "crossing-check-test: launching register loads not refused"; exit 1; }
+	@echo "crossing-check-test: plain top passes, planted faults, tightened bounds and launch loads refused"

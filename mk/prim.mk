@@ -41,9 +41,18 @@ unit-prim: lint-prim
 	  > $(PRIM_BUILD)/pulse_jitter.build.log 2>&1
 	iverilog -g2012 $(PULSE_SPACING:%=-Ptb_prim_pulse_sync.%) -o $(PRIM_BUILD)/pulse_icarus.vvp $(PRIM_FILES) \
 	  tests/unit/prim/tb_prim_pulse_sync.sv
-	@status=0; for run in pulse:1 pulse:2 pulse:3 pulse_jitter:1 pulse_jitter:2 pulse_icarus:1; do \
+	verilator $(PRIM_TB_FLAGS) --top-module tb_prim_pulse_sync_spacing $(PRIM_FILES) \
+	  tests/unit/prim/tb_prim_pulse_sync_spacing.sv --Mdir $(PRIM_BUILD)/spacing -o tb \
+	  > $(PRIM_BUILD)/spacing.build.log 2>&1
+	verilator $(PRIM_TB_FLAGS) +define+PRIM_SYNC_JITTER --top-module tb_prim_pulse_sync_spacing $(PRIM_FILES) \
+	  tests/unit/prim/tb_prim_pulse_sync_spacing.sv --Mdir $(PRIM_BUILD)/spacing_jitter -o tb \
+	  > $(PRIM_BUILD)/spacing_jitter.build.log 2>&1
+	iverilog -g2012 -o $(PRIM_BUILD)/spacing_icarus.vvp $(PRIM_FILES) tests/unit/prim/tb_prim_pulse_sync_spacing.sv
+	@status=0; for run in pulse:1 pulse:2 pulse:3 pulse_jitter:1 pulse_jitter:2 pulse_icarus:1 \
+	    spacing:1 spacing:2 spacing:3 spacing_jitter:1 spacing_jitter:2 spacing_jitter:3 \
+	    spacing_icarus:1 spacing_icarus:2; do \
 	  IFS=: read name seed <<< "$$run"; log=$(PRIM_BUILD)/$$name.$$seed.log; \
-	  if [ $$name = pulse_icarus ]; then vvp -n $(PRIM_BUILD)/pulse_icarus.vvp +seed=$$seed > $$log 2>&1; \
+	  if [ $${name%_icarus} != $$name ]; then vvp -n $(PRIM_BUILD)/$$name.vvp +seed=$$seed > $$log 2>&1; \
 	  else $(PRIM_BUILD)/$$name/tb +seed=$$seed > $$log 2>&1; fi; \
 	  if grep -q '^PASS' $$log && ! grep -q -E '^ERROR|%Error' $$log; then echo "$$name seed $$seed: PASS"; \
 	  else grep -m10 -E 'ERROR|Error|FAIL' $$log; echo "FAIL $$log"; status=1; fi; \

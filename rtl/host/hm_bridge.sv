@@ -63,6 +63,24 @@ module hm_bridge
     end
   end
 
+  // Core reset and settings toggle for the clk125 side, launched from flops of this bridge that
+  // feed only the synchronizer. The core reset net spans the die, the toggle also goes to the
+  // other bridge, and the crossing is held to one clk125 period. The reset flop's input repeats
+  // the reset so that Yosys cannot merge it with look-alike flops.
+  logic core_reset_level;
+  logic toggle_level;
+
+  (* keep *)
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      core_reset_level <= 1'b1;
+      toggle_level     <= 1'b0;
+    end else begin
+      core_reset_level <= core_rst;
+      toggle_level     <= config_toggle;
+    end
+  end
+
   // FIFO levels that this side does not use, or only in part
   /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0]           completion_free;
@@ -122,7 +140,7 @@ module hm_bridge
 
   prim_sync #(.WIDTH(STAMP_W)) time_sync (.clk(clk), .rst(rst), .d(core_time_gray), .q(now_gray));
   prim_sync #(.WIDTH(2)) control_sync (
-    .clk(clk), .rst(rst), .d({core_rst, config_toggle}), .q({core_reset_seen, toggle_synced})
+    .clk(clk), .rst(rst), .d({core_reset_level, toggle_level}), .q({core_reset_seen, toggle_synced})
   );
 
   logic [STAMP_W-1:0] now_gray_q;
