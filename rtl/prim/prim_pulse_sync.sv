@@ -12,12 +12,14 @@ module prim_pulse_sync (
 );
 
   logic       joint_rst;
-  logic       toggle;
   logic       dst_toggle;
   logic       dst_toggle_seen;
   logic [1:0] dst_rst_delayed;
-  logic       source_reset_seen;
   logic [1:0] joint_hold;
+
+  // named for the crossing check
+  (* keep *) logic toggle;
+  (* keep *) logic source_reset_seen;
 
   // source toggle
   // The joint reset can end on either side's release. The toggle's input then equals its
