@@ -149,7 +149,10 @@ full place and route measured on it.
 
 Two structural rules hold for every synchronizer that samples data. Its input must come from
 exactly one register or pin, with no logic that merges two sources, because such logic can
-glitch. Its first stage must drive only its second stage. Synthesis would merge identical
+glitch. Its first stage must drive only its second stage. A level or pointer crossing, held to one
+period, must also start from a register of at most 32 loads, so that its launching register sits
+near the synchronizer. A domain reset, with thousands of loads across the die, is copied into a
+register of its own before it crosses as a level, as the bridge does with the core reset. Synthesis would merge identical
 synchronizers, so ``prim_sync`` and ``prim_reset_sync`` keep their flops, and each instance stands
 alone next to its users. Should a register stand for several instances all the same, it counts
 for each and is held to the tightest bound among them.

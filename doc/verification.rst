@@ -203,7 +203,11 @@ tests (unit-prim: ``tb_prim_fifo_async`` in four depth and RAM configurations on
 with unrelated clock ratios and both resets in mid-traffic. ``prim_pulse_sync`` is reset on each
 side alone after odd and even pulse counts, in two lanes of unrelated clocks, with a pulse in flight
 and a pulse in each of the first cycles after the reset (``tb_prim_pulse_sync``). No reset may add a
-destination pulse, and a pulse that starts after the reset must arrive exactly once. The SDRAM
+destination pulse, and a pulse that starts after the reset must arrive exactly once. Both benches
+send pulses three destination cycles apart. ``tb_prim_pulse_sync_spacing`` runs 200 MHz into
+12.5 MHz and back, with 60 pulses at random gaps of 3 to 11 destination cycles, pulses two source
+cycles apart and in consecutive source cycles, and one-sided resets between pulses, and checks
+every register of the primitive for unknown values after each reset under Icarus. The SDRAM
 controller keeps refreshing through a bridge reset of 150 us and of 1 ms in mid-access and takes a
 command in the first cycle after it (unit-host: ``tb_sdram_ctrl``). The host port's reaction to both
 resets is unit-hostport: test_usb_reset and test_core_reset, and the engine's is unit-engine:
@@ -395,7 +399,8 @@ crossing-check-test    ``fpga/crossing_check.py`` as a post-route script on a sm
                        primitive: the plain top passes, a copy with a flip-flop straight
                        across the clocks and two registers merged ahead of a synchronizer is
                        refused for both, and the plain report judged at a hundredth of its
-                       bounds is refused for a pointer bound and a skew
+                       bounds is refused for a pointer bound and a skew, and judged with no
+                       load allowed on a launching register is refused for the load count
 identity-check         the build identity step on a reduced design (``global_regs`` behind the
                        PLL, ``tests/unit/hostport/identity_top.sv``), synthesized, placed and
                        routed with the flow's settings. The ROM must be one block RAM holding
