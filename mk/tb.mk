@@ -10,6 +10,9 @@ TB_PYTHON   := $(CURDIR)/tests/tb:$(CURDIR):$(CURDIR)/lab
 # the I/O timing budget (3.0 to 5.0 ns), an assumed figure.
 TB_SDRAM_ROUND_TRIP_PS ?= 4000
 
+# cocotb comes from requirements-test.txt, which .ci/run installs into build/venv
+COCOTB_CHECK = command -v cocotb-config > /dev/null \
+               || { echo "cocotb-config is not on PATH: install requirements-test.txt (README, Running)"; exit 1; }
 COCOTB_LIB  = $(shell cocotb-config --lib-dir)
 COCOTB_CPP  = $(shell cocotb-config --share)/lib/verilator/verilator.cpp
 TB_VERILATOR_FLAGS := --cc --exe --build -j 0 --vpi --timing -Wno-ZERODLY -Wno-fatal \
@@ -21,6 +24,7 @@ $(TB_BUILD)/%/Vtop.stamp: FORCE
 	$(call content_stamp,verilator --version; echo $(TB_VERILATOR_FLAGS) $*,$(TB_SOURCES))
 
 $(TB_BUILD)/plain/obj/Vtop: $(TB_BUILD)/plain/Vtop.stamp
+	@$(COCOTB_CHECK)
 	@echo "verilator: building $@"
 	@verilator $(TB_VERILATOR_FLAGS) -Mdir $(@D) \
 		-LDFLAGS "-Wl,-rpath,$(COCOTB_LIB) -L$(COCOTB_LIB) -lcocotbvpi_verilator" \
@@ -28,6 +32,7 @@ $(TB_BUILD)/plain/obj/Vtop: $(TB_BUILD)/plain/Vtop.stamp
 		|| { tail -40 $(TB_BUILD)/plain/build.log; exit 1; }
 
 $(TB_BUILD)/coverage/obj/Vtop: $(TB_BUILD)/coverage/Vtop.stamp
+	@$(COCOTB_CHECK)
 	@echo "verilator: building $@"
 	@verilator $(TB_VERILATOR_FLAGS) --coverage-line -Mdir $(@D) \
 		-LDFLAGS "-Wl,-rpath,$(COCOTB_LIB) -L$(COCOTB_LIB) -lcocotbvpi_verilator" \
@@ -36,6 +41,7 @@ $(TB_BUILD)/coverage/obj/Vtop: $(TB_BUILD)/coverage/Vtop.stamp
 
 # waveforms for debugging, make tb-trace-build, then run the binary with --trace
 $(TB_BUILD)/trace/obj/Vtop: $(TB_BUILD)/trace/Vtop.stamp
+	@$(COCOTB_CHECK)
 	@echo "verilator: building $@"
 	@verilator $(TB_VERILATOR_FLAGS) --trace-fst --trace-structs -Mdir $(@D) \
 		-LDFLAGS "-Wl,-rpath,$(COCOTB_LIB) -L$(COCOTB_LIB) -lcocotbvpi_verilator" \

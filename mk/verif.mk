@@ -7,6 +7,7 @@ SMOKE_TIMEOUT ?= 150
 .PHONY: tb-smoke tb-smoke-build tb-smoke-run
 tb-smoke-build:
 	rm -rf $(VERIF_BUILD)/smoke && mkdir -p $(VERIF_BUILD)/smoke
+	@$(COCOTB_CHECK)
 	@echo "verilator: building $(VERIF_BUILD)/smoke/obj/Vtop"
 	@verilator $(TB_VERILATOR_FLAGS) -Mdir $(VERIF_BUILD)/smoke/obj \
 		-LDFLAGS "-Wl,-rpath,$(COCOTB_LIB) -L$(COCOTB_LIB) -lcocotbvpi_verilator" \
@@ -102,6 +103,7 @@ netlist-synth:
 # Verilator, so our models are read first and Verilator drops the library's versions as
 # duplicates. The generic cell library supplies the tristate buffers on usb_data.
 netlist-smoke: netlist-model-test netlist-synth
+	@$(COCOTB_CHECK)
 	@echo "verilator: building $(NETLIST_BUILD)/obj/Vtop"
 	verilator $(NETLIST_VERILATOR_FLAGS) -I$(ECP5_LIBRARY) \
 		-Mdir $(NETLIST_BUILD)/obj \

@@ -36,9 +36,13 @@ line `ci: N passed, N failed`. From a fresh clone with an empty HOME it passed 1
 in 684 s on commit 35170bc on the 15-core machine, beside a place and route of four seeds (802 s
 on 1cd6779 alone, 811 s on 71bf481, 686 s on c4bc6ea at release 1.2).
 
-Full-size results, outside continuous integration, come from one target:
+Full-size results, outside continuous integration, come from one target. Its testbench steps need
+the Python packages of `requirements-test.txt` on PATH, which `.ci/run` installs into
+`build/venv`:
 
-    make full
+    python3 -m venv build/venv
+    build/venv/bin/pip install -r requirements-test.txt
+    PATH=$PWD/build/venv/bin:$PATH make full
 
 It runs the protocol models, the pin check, place and route on four seeds (with the crossing
 check after routing), the full-length rate runs, line coverage, the netlist smoke test, the
