@@ -33,7 +33,7 @@ the documents, the pin plan, the timing judge and the build identity step, runs 
 top-level testbench and the planted-bug check, and synthesizes and packs the whole design for
 the LFE5U-85F beside the tests. The steps run as chains side by side, and the run closes with a
 line `ci: N passed, N failed`. From a fresh clone with an empty HOME it passed 13 of 13 steps
-in 684 s on commit 35170bc on the 15-core machine, beside a place and route of four seeds (802 s
+in 608 s on commit 4a093b0 on the 15-core machine, beside a place and route of four seeds (802 s
 on 1cd6779 alone, 811 s on 71bf481, 686 s on c4bc6ea at release 1.2).
 
 Full-size results, outside continuous integration, come from one target. Its testbench steps need
@@ -77,15 +77,18 @@ and the register table from the package.
 
 ## Status
 
-Release 1.3 is not closed. Its candidate is now commit f64940a, which adds to 907acb2 the mends of
+Release 1.3 is not closed. Its candidate is now commit 4a093b0, which adds to 907acb2 the mends of
 five RTL faults (a host port deadlock with more commands queued than the port buffers, SDRAM rows
 left open and unrefreshed through a button press, a sequence error NAK with the reserved syndrome
-bit set, unlisted TRACE_TRIGGER bits, and prim_pulse_sync's pulse after a reset of one side), their
-tests, and corrections of the documents. Later commits change only tests and documents. The
-full-size figures marked "1.3, f64940a" come from release run three, one `make -k -j4 full` in a
-clean clone of f64940a, which ran every step; place and route failed, so full-size timing is not
-met and the bitstream was not built (run record Release 1.3, release run three, and known issue
-1). Release 1.2 (commit 4d8e99f, run record Release 1.2, release run three) is the last closed
+bit set, unlisted TRACE_TRIGGER bits, and prim_pulse_sync's pulse after a reset of one side),
+prim_pulse_sync as a toggle again, the bridge's own launch flops for its core reset and settings
+toggle, their tests, and corrections of the documents. Later commits change only documents and the
+flow's check for cocotb. The full-size figures marked "1.3, 4a093b0" come from release run four,
+one `make -k -j4 full` in a clean clone of 4a093b0, with the testbench steps run again once cocotb
+was installed and the bitstream and identity check run by hand on the same routed result. The
+committed seed met every clock and every crossing bound, and the bitstream packed, but none of
+the other three seeds met timing (run record Release 1.3, release run four, and known issue 1).
+Release 1.2 (commit 4d8e99f, run record Release 1.2, release run three) is the last closed
 release, and figures marked "1.2" come from it. Release 1.1 was commit 5cc385e, with the RTL of
 29e484e; release 1.0 was e0fcaf5, with the RTL of fdf4fd1. The repository holds no tags, so
 releases are named by commit.
@@ -98,24 +101,24 @@ releases are named by commit.
 | Host port sync step, memory read, build identity | built to the interface description; 10 top-level tests (`test_host_commands`), among them a memory read that meets a clk125 reset and a command in the first cycle after a core and a usb_clk reset, and unit tests of the host port and crossbar; two identities patched into one routed image of a reduced design (global_regs behind the PLL) differ only in the ROM's block RAM lines; the full-size image waits for the committed seed, and a wrong placeholder, a wrong from-file and a checkout without history are refused | `make unit`, `make tb-short`, `make identity-check` |
 | Memory load rate over the host port | derived 29.51 MB/s of payload on the FPGA side for 64 KB, 29.46 MB/s measured in simulation (2,224.5 us for 65,536 bytes); both 64 MB channels in 4.5 s on the FPGA side and 5.7 to 6.4 s with the package's framing, the USB figures assumed | Lab bring-up guide, Load and read rates |
 | Bit-exact reference model (requester and host) | met: 196 tests, among them the standard requester, which fails on any opcode, length or order fault; trace entries compared field by field with the RTL in `test_trace_compare`, whose monitor file equals the readout in exact compare | `make refmodel-test`, `make tb-short` |
-| Line rate, 979.4 Mb/s per port and 3.918 Gb/s for four | met (1.3, f64940a): 979.75 Mb/s per port aligned and 979.97 unaligned with four QPs per port and in LFSR completion order, 3,919.00 to 3,919.89 Mb/s in all, refresh on, and the same with standard requesters. With loss, over 1,024 responses per port, 2% at random and the first, a middle and the last response of one READ of every QP: 123 responses lost over the four ports in each mode, every READ complete, 93.5 to 94.8% of the lossless rate accepted (3,699.07 Mb/s in all against 3,919.89), in both modes, against an expected 700 Mb/s per port at the least | run record Release 1.3, release run three; `make rate-runs` |
-| Payload rate under marking, line rate less the CNPs' link time | met (1.3, f64940a): every READ and ACK marked at the default 50 us, 972.27 Mb/s per port and 3,889.09 Mb/s in all, against 964.0 and 3,856.3 | run record Release 1.3, release run three |
+| Line rate, 979.4 Mb/s per port and 3.918 Gb/s for four | met (1.3, 4a093b0): 979.75 Mb/s per port aligned and 979.97 unaligned with four QPs per port and in LFSR completion order, 3,919.00 to 3,919.89 Mb/s in all, refresh on, and the same with standard requesters. With loss, over 1,024 responses per port, 2% at random and the first, a middle and the last response of one READ of every QP: 123 responses lost over the four ports in each mode, every READ complete, 93.5 to 94.8% of the lossless rate accepted (3,699.07 Mb/s in all against 3,919.89), in both modes, against an expected 700 Mb/s per port at the least | run record Release 1.3, release run four; `make rate-runs` |
+| Payload rate under marking, line rate less the CNPs' link time | met (1.3, 4a093b0): every READ and ACK marked at the default 50 us, 972.27 Mb/s per port and 3,889.09 Mb/s in all, against 964.0 and 3,856.3 | run record Release 1.3, release run four |
 | SDRAM channel 2.8 Gb/s with refresh | met in the unit test: 3.79 Gb/s (512-byte reads), 3.70 Gb/s (455-byte reads), measured again on 21649e4 with the halting controller | `make unit-host` |
-| Self-checking top-level testbench | met: 159 of 159 tests in the short run (CI on 35170bc), among them 13 standard-mode, 20 ECN, 14 gap, 21 case-file, 11 host-command and 13 lab package tests, each domain reset alone in mid-traffic and in its first cycle, four button presses of 150 us in traffic and 600 host port commands queued at once | `make tb-short` |
+| Self-checking top-level testbench | met: 159 of 159 tests in the short run (CI on 4a093b0), among them 13 standard-mode, 20 ECN, 14 gap, 21 case-file, 11 host-command and 13 lab package tests, each domain reset alone in mid-traffic and in its first cycle, four button presses of 150 us in traffic and 600 host port commands queued at once | `make tb-short` |
 | Unit tests from the rules | met: engine 75 of 75 (18 standard mode, 15 ECN), eight planted faults of the standard mode caught; host port and crossbar unit benches with the sync step, the memory read and the crossbar's read buffer, every lane of which is read back | `make unit`, `make unit-engine-planted` |
-| Line coverage of the RTL by the testbench, 90% | met (1.3, f64940a): 97.3% of 1,557 line points, 159 of 159 tests; host_port 92.2%, usb_fifo_if 95.8%, sdram_ctrl 98.0%, host_xbar 97.0%, global_regs 100% | run record Release 1.3, release run three |
-| Smoke test on the synthesized netlist | met (1.3, f64940a): 3 of 3, on a netlist synthesized without the identity ROM's content (168 block RAMs) | run record Release 1.3, release run three |
-| Four-state run, no unknown control output after reset | met (1.3, f64940a): 333 valids, readies, enables, FIFO levels and handshake data between units known from the first cycle after the power-on release and after a core, clk125, USB and receive domain reset alone, the pins too, with READs compared byte for byte, and a sync after each core and usb_clk reset; the run on a parser whose event valid lost its reset stops there | `make four-state`, `make four-state-planted` |
+| Line coverage of the RTL by the testbench, 90% | met (1.3, 4a093b0): 97.3% of 1,558 line points, 159 of 159 tests; host_port 92.2%, usb_fifo_if 95.8%, sdram_ctrl 98.0%, host_xbar 97.0%, hm_bridge and global_regs 100% | run record Release 1.3, release run four |
+| Smoke test on the synthesized netlist | met (1.3, 4a093b0): 3 of 3, on a netlist synthesized without the identity ROM's content (168 block RAMs) | run record Release 1.3, release run four |
+| Four-state run, no unknown control output after reset | met (1.3, 4a093b0): 333 valids, readies, enables, FIFO levels and handshake data between units known from the first cycle after the power-on release and after a core, clk125, USB and receive domain reset alone, the pins too, with READs compared byte for byte, and a sync after each core and usb_clk reset; the run on a parser whose event valid lost its reset stops there | `make four-state`, `make four-state-planted` |
 | Planted bugs caught by CI | met: 3 of 3 (engine, parser, pin constraint) | `make mutants` |
 | Pins and I/O standards of all 195 ports, checked against the Trellis database | met (1.3): 195 ports, 195 located, 9 clocks | `make pincheck`, Pin and bank plan |
 | I/O timing budgets positive on both sides | met with the assumed figures marked: RGMII receive with 8 DELAYG taps +0.5 / +0.1 ns setup and hold with the assumed figures, at least +0.12 ns under both readings of the Trellis figures; USB outputs 0.7 / 5.0 ns, inputs 2.4 / 5.7 ns | I/O timing budgets |
-| Every clock crossing bounded in routed delays | not met (1.3, f64940a): on seed 12, the only seed that routed, 863 paths in 21 rows of the crossing list, none unlisted, one over its bound: the core reset into channel B's bridge control synchronizer, 8.509 ns against 8.000 ns (known issue 1). Release run two met every bound on the same seed | run record Release 1.3, release run three |
-| Every unit out of context a third faster than its clock | met (1.3, f64940a): resp_engine 75.99 MHz, roce_parser 76.85, roce_packetizer 117.55, host_xbar 91.3, host_port 120.98, reg_bus 186.39, global_regs 168.32, trace_capture 97.56 (heap placer) against 67; hm_bridge 193.8, sdram_ctrl 261.3, mac_rx 208.72, mac_tx 187.62 against 167; usb_fifo_if 143.84 against 80 | `make ooc-all`, run record Release 1.3, release run three |
+| Every clock crossing bounded in routed delays | met (1.3, 4a093b0): on seeds 11, 12 and 13, every seed that routed, 863 paths in 23 rows of the crossing list, none unlisted and none over its bound; the bridge's core reset and settings toggle at 1.104 to 1.596 ns against 8.000 ns, where release run three had 8.509 ns; least margin 4.068 ns (bridge settings, seed 13). No level or pointer crossing starts from a register of more than 32 loads | run record Release 1.3, release run four; `make crossing-check-test` |
+| Every unit out of context a third faster than its clock | met (1.3, 4a093b0): resp_engine 75.99 MHz, roce_parser 76.85, roce_packetizer 117.55, host_xbar 91.3, host_port 120.98, reg_bus 186.39, global_regs 168.32, trace_capture 97.56 (heap placer) against 67; hm_bridge 195.2, sdram_ctrl 261.3, mac_rx 208.72, mac_tx 187.62 against 167; usb_fifo_if 143.84 against 80 | `make ooc-all`, run record Release 1.3, release run four |
 | Parser and packetizer grow by at most a tenth for ECN | met: roce_parser 1,046 logic cells against 1,025 (+2.0%), roce_packetizer 1,540 against 1,508 (+2.1%), unchanged since | run records ECN baseline, Release 1.2 release run three |
-| Every clock closed at full size, hold too, on the committed seed and one of three others | not met (1.3, f64940a): seed 12 met every clock (clk125 127.73 MHz, core_clk 55.01, receive clocks 147.93 and up, usb_clkout 140.59, hold clean) but failed the crossing bound above; the committed seed 11 and seeds 1 and 13 were stopped by the 90-minute limit with routing diverging (known issue 1) | run record Release 1.3, release run three |
-| Bitstream packs | not built for 1.3, because the committed seed failed; release 1.2's seed 11 packed to 1,598,556 bytes. Not loaded into a device | run record Release 1.3, release run three |
-| About 48,400 LUTs | not met as an estimate: 57,088 TRELLIS_COMB cells (68% of 83,640), 28,514 flip-flops and 169 block RAMs (1.3, f64940a) | run record Release 1.3, release run three |
-| Continuous integration under 20 minutes | met: 13 of 13 steps in 684 s from a fresh clone with an empty HOME (35170bc), beside the last hour of release run three's place and route | `.ci/run` |
+| Every clock closed at full size, hold too, on the committed seed and one of three others | not met (1.3, 4a093b0): the committed seed 11 met every clock (clk125 128.30 MHz, core_clk 58.31, receive clocks 136.74 and up, usb_clkout 142.37, hold clean), but no other seed did: seed 12 reached clk125 119.77 MHz, seed 13 124.77 MHz, and seed 1 was stopped by the 90-minute limit with routing diverging (known issue 1) | run record Release 1.3, release run four |
+| Bitstream packs | met (1.3, 4a093b0): seed 11 packed to 1,620,453 bytes with the build identity patched in, and the full-size identity check passed; make stopped before these steps because pnr-seeds failed, so they were run by hand on the same routed result. Not loaded into a device | run record Release 1.3, release run four |
+| About 48,400 LUTs | not met as an estimate: 57,273 TRELLIS_COMB cells (68% of 83,640), 28,518 flip-flops and 169 block RAMs (1.3, 4a093b0) | run record Release 1.3, release run four |
+| Continuous integration under 20 minutes | met: 13 of 13 steps in 608 s from a fresh clone with an empty HOME (4a093b0), beside release run four's place and route | `.ci/run` |
 
 ### Findings on the release 1.3 candidate
 
@@ -125,7 +128,8 @@ releases are named by commit.
 | A button press left an SDRAM row open with CKE low and no refresh for as long as it was held | fixed: the controllers have a reset of their own from the PLL lock and only halt on their bridge's reset, closing the row and refreshing on | `test_reset_button_mid_traffic`, `test_reset_button_hold`, unit-host `tb_sdram_ctrl` |
 | A sequence error NAK with the reserved syndrome bit 7 set was dropped, in the RTL and in the reference model | fixed: the syndrome is compared in bits [6:0] | `test_nak_syndrome_reserved_bit` |
 | TRACE_TRIGGER kept bits [11:10], which name no field | fixed; a test of every RW register found no other | `test_register_fields` |
-| prim_pulse_sync made a destination pulse after a reset of one side alone | fixed: four-phase request and acknowledge; source pulses must now be seven source plus six destination cycles apart | unit-prim `tb_prim_pulse_sync` |
+| prim_pulse_sync made a destination pulse after a reset of one side alone, and its four-phase mend then lost pulses at three destination cycles (41 of 60 from 200 MHz into 12.5 MHz) | fixed: a toggle again, cleared only while both resets are asserted; a reset of one side alone leaves it, and the destination drops changes for two cycles after its reset (three after a joint one); pulses three destination cycles apart | unit-prim `tb_prim_pulse_sync`, `tb_prim_pulse_sync_spacing` |
+| The core reset reached channel B's bridge control synchronizer in 8.509 ns against 8.000 ns on the only seed that routed | fixed: each bridge launches the core reset and the settings toggle from flops of its own; every seed that routed met every crossing bound, and the crossing check refuses a level or pointer crossing launched by a register of more than 32 loads | run record Release 1.3, release run four; `make crossing-check-test` |
 | The bridge latency counts from the request FIFO, not from a buffer entry; the SDRAM refresh sentence and eleven rules were missing or wrong in the documents | corrected: latency bound 59.5 us unaligned and 66.9 aligned, shortest local ACK timeout 1,349 us, also in the lab package | `make docs-check`, `make lab-test` |
 
 ### Findings on release 1.2
@@ -156,28 +160,24 @@ releases are named by commit.
 
 Each entry is open. Figures name the run that produced them.
 
-1. Release 1.3 does not meet timing at full size on the committed seed. Four place-and-route
-   runs of the new RTL were made (run records Release 1.3, pre-run one and release runs one to
-   three). The host port's memory read moved the static placer's solution: seed 11's placement
-   ended at 474,584 of wire against 430,490 at release 1.2, and engine 3 spread around its RAM
-   row, while the same RTL with the host port's completion input tied off placed at 431,717. The
-   read buffer was moved from two block RAMs to LUT RAM (release run one) and then into the
-   crossbar with a byte-wide read back (release run two), and neither brought the placement back
-   (447,214 to 473,235). In release run three, of the mended RTL of f64940a, the committed seed
-   11 and seeds 1 and 13 were stopped by the 90-minute limit with routing diverging, and seed 12
-   met every clock (clk125 127.73 MHz, core_clk 55.01 MHz, hold clean) but its core reset reached
-   channel B's bridge control synchronizer in 8.509 ns against the crossing bound of 8.000 ns. A
-   placement fix is the next attempt, since no logic path is at fault: a region that holds the
-   crossbar's completion registers and the read buffer together, or a buffer fed from the
-   completion FIFO heads instead of those registers. Neither was tried. The bitstream of release
-   1.3 was not built, because it waits for the committed seed, so the identity patch on the
-   full-size image has not run; `make identity-check` runs it on a reduced design in CI.
-   Timing-driven rip-up in router2 can keep a seed that cannot meet timing routing indefinitely,
-   so every run has a 90-minute limit. No bitstream of this project has been loaded into a
-   device.
-2. The design is larger than the estimate: 57,088 TRELLIS_COMB cells (68% of 83,640), 28,514
-   flip-flops and 169 block RAMs (release 1.3, release run three), against 48,400 LUTs and about
-   140 block RAMs. Release 1.3 added 794 cells, most of them in the host port and the crossbar's
+1. Release 1.3 meets timing at full size on the committed seed but on none of the other three
+   seeds, and a release needs one of them as well. Place and route ran five times on release
+   1.3's RTL (run records Release 1.3, pre-run one and release runs one to four). The host port's
+   memory read moved the static placer's solution: seed 11's placement ended at 474,584 of wire
+   against 430,490 at release 1.2, and moving the read buffer to LUT RAM and then into the
+   crossbar did not bring it back (447,214 to 473,235). In release run four (4a093b0) the four
+   placements ended at 434,226 to 446,562. Seed 11 met every clock, hold and crossing bound, seed
+   12 reached clk125 119.77 MHz and seed 13 124.77 MHz, and seed 1 was stopped by the 90-minute
+   limit with routing diverging. The failing paths of seeds 12 and 13 lie inside bridge A, and
+   most of their delay is routing across the die, between rows 41 and 85. A placement fix is the
+   next attempt, since no logic path is at fault: a region that keeps each bridge together, or
+   one that holds the crossbar's completion registers and the read buffer together. Neither was
+   tried. Timing-driven rip-up in router2 can keep a seed that cannot meet timing routing
+   indefinitely, so every run has a 90-minute limit. No bitstream of this project has been
+   loaded into a device.
+2. The design is larger than the estimate: 57,273 TRELLIS_COMB cells (68% of 83,640), 28,518
+   flip-flops and 169 block RAMs (release 1.3, release run four), against 48,400 LUTs and about
+   140 block RAMs. Release 1.3 added 979 cells, most of them in the host port and the crossbar's
    read buffer, and one block RAM for the identity ROM. The engine takes 7,849 logic cells and 31 block RAMs out of context, against 6,500
    and 20: the QP context and tag tables moved to block RAM to relieve routing in release 1.0, the
    ECN logic added 773 cells per engine, about twice the 400 the plan expected, and the standard
@@ -297,10 +297,14 @@ Each entry is open. Figures name the run that produced them.
     the RTL, because the top-level reset tests always meet queued commands. With the read buffer in the
     crossbar, no assertion checks a beat's offset against the read's count any more, because the
     crossbar does not keep the count.
-23. Limits and gaps of the mends of release 1.3's candidate. `prim_pulse_sync` now needs source
-    pulses seven source cycles plus six destination cycles apart, where the toggle needed three
-    destination cycles, and a pulse in flight when one side is reset can be lost; only simulation
-    reports a pulse during a handshake. The primitive is not used in `rdma_top`. The top-level
+23. Limits and gaps of the mends of release 1.3's candidate. `prim_pulse_sync` clears its toggle
+    only while both resets are asserted, so a design must assert them together at power-on, or
+    the toggle stays unknown in a four-state run. A pulse in flight when one side is reset can be
+    lost, and after a reset of both sides a pulse sent in the destination's first cycle after its
+    reset can be lost. Nothing reports source pulses closer than three destination cycles, which
+    can merge. The primitive is not used in `rdma_top`. The bridge settings still cross from the
+    shared registers of `global_regs`, whose loads lie in both bridges; they are held values, so
+    the launch-load rule does not cover them, and only their routed bound does. The top-level
     button test holds the button for 150 us, not for the tens of milliseconds of a hand press;
     the unit bench holds a bridge reset for 1 ms. The refresh limit of the SDRAM models (at most
     eight refreshes postponed) follows JEDEC's DDR rule, since the SDR rule bounds only the
