@@ -128,7 +128,7 @@ releases are named by commit.
 | A button press left an SDRAM row open with CKE low and no refresh for as long as it was held | fixed: the controllers have a reset of their own from the PLL lock and only halt on their bridge's reset, closing the row and refreshing on | `test_reset_button_mid_traffic`, `test_reset_button_hold`, unit-host `tb_sdram_ctrl` |
 | A sequence error NAK with the reserved syndrome bit 7 set was dropped, in the RTL and in the reference model | fixed: the syndrome is compared in bits [6:0] | `test_nak_syndrome_reserved_bit` |
 | TRACE_TRIGGER kept bits [11:10], which name no field | fixed; a test of every RW register found no other | `test_register_fields` |
-| prim_pulse_sync made a destination pulse after a reset of one side alone, and its four-phase mend then lost pulses at three destination cycles (41 of 60 from 200 MHz into 12.5 MHz) | fixed: a toggle again, cleared only while both resets are asserted; a reset of one side alone leaves it, and the destination drops changes for two cycles after its reset (three after a joint one); pulses three destination cycles apart | unit-prim `tb_prim_pulse_sync`, `tb_prim_pulse_sync_spacing` |
+| prim_pulse_sync made a destination pulse after a reset of one side alone, and its four-phase mend then lost pulses at three destination cycles (47 of 60 arrived from 200 MHz into 12.5 MHz, run record Pulse synchronizer spacing) | fixed: a toggle again, cleared only while both resets are asserted; a reset of one side alone leaves it, and the destination drops changes for two cycles after its reset (three after a joint one); pulses three destination cycles apart | unit-prim `tb_prim_pulse_sync`, `tb_prim_pulse_sync_spacing` |
 | The core reset reached channel B's bridge control synchronizer in 8.509 ns against 8.000 ns on the only seed that routed | fixed: each bridge launches the core reset and the settings toggle from flops of its own; every seed that routed met every crossing bound, and the crossing check refuses a level or pointer crossing launched by a register of more than 32 loads | run record Release 1.3, release run four; `make crossing-check-test` |
 | The bridge latency counts from the request FIFO, not from a buffer entry; the SDRAM refresh sentence and eleven rules were missing or wrong in the documents | corrected: latency bound 59.5 us unaligned and 66.9 aligned, shortest local ACK timeout 1,349 us, also in the lab package | `make docs-check`, `make lab-test` |
 
