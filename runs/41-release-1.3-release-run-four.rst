@@ -5,11 +5,13 @@ Release 1.3, release run four
 rdma_top changed in one place: each bridge launches the core reset and the settings toggle into
 its clk125 control synchronizer from two flops of its own, where the core reset net itself and
 the toggle register shared by both bridges launched them before. prim_pulse_sync changed too,
-back to a toggle, but is not in rdma_top. This is a full place and route, not an ECO, and the
+back to a toggle, but is not in rdma_top, and the crossing check gained its launch-load rule.
+This is a full place and route, not an ECO, and the
 tree holds no ECO scripts or patches.
 
-The clone had no cocotb, so the first invocation built no testbench: coverage, the rate runs, the
-netlist smoke test and the planted refused beat failed at the link step with an empty cocotb
+The first invocation ran 1 h 35 min 30 s and ended with status 2, because pnr-seeds failed
+(below) and because the clone had no cocotb, so it built no testbench. Coverage, the rate runs,
+the netlist smoke test and the planted refused beat failed at the link step with an empty cocotb
 library path (``-Wl,-rpath,`` with no directory). The Python packages of requirements-test.txt
 were installed into the clone's ``build/venv``, and those steps, with the four-state runs, ran
 again in a second invocation with the venv on PATH while place and route went on. It ended with
