@@ -2,7 +2,7 @@
 PRIM_FILES := $(shell grep -v '^\s*\#' rtl/prim/files.f)
 PRIM_TOPS  := $(basename $(notdir $(filter-out %_pkg.sv,$(PRIM_FILES))))
 PRIM_BUILD := $(BUILD)/hostport/prim
-PRIM_TB_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY
+PRIM_TB_FLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Itests/unit/prim
 
 # async FIFO configurations: name depth lutram seeds cycles, synchronizer jitter in all but one
 PRIM_FIFO_CONFIGS := plain:8:1:4:100000: small:8:1:12:100000:+define+PRIM_SYNC_JITTER \
@@ -39,7 +39,7 @@ unit-prim: lint-prim
 	verilator $(PRIM_TB_FLAGS) $(PULSE_SPACING:%=-G%) +define+PRIM_SYNC_JITTER --top-module tb_prim_pulse_sync \
 	  $(PRIM_FILES) tests/unit/prim/tb_prim_pulse_sync.sv --Mdir $(PRIM_BUILD)/pulse_jitter -o tb \
 	  > $(PRIM_BUILD)/pulse_jitter.build.log 2>&1
-	iverilog -g2012 $(PULSE_SPACING:%=-Ptb_prim_pulse_sync.%) -o $(PRIM_BUILD)/pulse_icarus.vvp $(PRIM_FILES) \
+	iverilog -g2012 -Itests/unit/prim $(PULSE_SPACING:%=-Ptb_prim_pulse_sync.%) -o $(PRIM_BUILD)/pulse_icarus.vvp $(PRIM_FILES) \
 	  tests/unit/prim/tb_prim_pulse_sync.sv
 	verilator $(PRIM_TB_FLAGS) --top-module tb_prim_pulse_sync_spacing $(PRIM_FILES) \
 	  tests/unit/prim/tb_prim_pulse_sync_spacing.sv --Mdir $(PRIM_BUILD)/spacing -o tb \
@@ -47,7 +47,7 @@ unit-prim: lint-prim
 	verilator $(PRIM_TB_FLAGS) +define+PRIM_SYNC_JITTER --top-module tb_prim_pulse_sync_spacing $(PRIM_FILES) \
 	  tests/unit/prim/tb_prim_pulse_sync_spacing.sv --Mdir $(PRIM_BUILD)/spacing_jitter -o tb \
 	  > $(PRIM_BUILD)/spacing_jitter.build.log 2>&1
-	iverilog -g2012 -o $(PRIM_BUILD)/spacing_icarus.vvp $(PRIM_FILES) tests/unit/prim/tb_prim_pulse_sync_spacing.sv
+	iverilog -g2012 -Itests/unit/prim -o $(PRIM_BUILD)/spacing_icarus.vvp $(PRIM_FILES) tests/unit/prim/tb_prim_pulse_sync_spacing.sv
 	@status=0; for run in pulse:1 pulse:2 pulse:3 pulse_jitter:1 pulse_jitter:2 pulse_icarus:1 \
 	    spacing:1 spacing:2 spacing:3 spacing_jitter:1 spacing_jitter:2 spacing_jitter:3 \
 	    spacing_icarus:1 spacing_icarus:2; do \

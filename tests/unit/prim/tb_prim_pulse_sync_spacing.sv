@@ -9,55 +9,7 @@ module pulse_spacing_lane #(
   parameter real OFFSET           = 1.3
 );
 
-  localparam real SOURCE_PERIOD      = 2.0 * SOURCE_HALF;
-  localparam real DESTINATION_PERIOD = 2.0 * DESTINATION_HALF;
-  localparam real STEP               = 0.01;
-
-  logic src_clk = 1'b0;
-  logic dst_clk = 1'b0;
-  logic src_rst = 1'b1;
-  logic dst_rst = 1'b1;
-  logic src_pulse = 1'b0;
-  logic dst_pulse;
-
-  initial forever #(SOURCE_HALF) src_clk = ~src_clk;
-  initial begin
-    #(OFFSET);
-    forever #(DESTINATION_HALF) dst_clk = ~dst_clk;
-  end
-
-  prim_pulse_sync dut (.src_clk, .src_rst, .src_pulse, .dst_clk, .dst_rst, .dst_pulse);
-
-  int errors = 0;
-  bit done = 1'b0;
-
-  task automatic fail(input string message);
-    errors++;
-    $display("ERROR %s %t: %s", NAME, $realtime, message);
-  endtask
-
-  // pulse counts
-  int      sent = 0;
-  int      seen = 0;
-  int      excess = 0;
-  bit      checking = 1'b0;
-  realtime destination_edge_time = 0.0;
-
-  always @(posedge src_clk) if (src_pulse && !src_rst) sent++;
-
-  always @(posedge dst_clk) begin
-    destination_edge_time = $realtime;
-    if (checking) begin
-      if (dst_pulse !== 1'b0 && dst_pulse !== 1'b1) fail("dst_pulse unknown");
-      if (dst_pulse === 1'b1) begin
-        seen++;
-        if (seen - sent > excess) begin
-          excess = seen - sent;
-          fail($sformatf("%0d destination pulses after %0d source pulses", seen, sent));
-        end
-      end
-    end
-  end
+  `include "pulse_lane_common.svh"
 
   // Every flop of the unit, by name, must be 0 or 1 in a four-state run. The check reduces them
   // with XOR because Icarus gives $isunknown of a concatenation as 1 even when every bit is known.

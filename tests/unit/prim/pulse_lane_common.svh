@@ -1,0 +1,56 @@
+// Clocks, unit and pulse counts of one prim_pulse_sync bench lane, included in the lane module
+
+  localparam real SOURCE_PERIOD      = 2.0 * SOURCE_HALF;
+  localparam real DESTINATION_PERIOD = 2.0 * DESTINATION_HALF;
+  localparam real STEP               = 0.01;
+
+  logic src_clk = 1'b0;
+  logic dst_clk = 1'b0;
+  logic src_rst = 1'b1;
+  logic dst_rst = 1'b1;
+  logic src_pulse = 1'b0;
+  logic dst_pulse;
+
+  initial forever #(SOURCE_HALF) src_clk = ~src_clk;
+  initial begin
+    #(OFFSET);
+    forever #(DESTINATION_HALF) dst_clk = ~dst_clk;
+  end
+
+  prim_pulse_sync dut (.src_clk, .src_rst, .src_pulse, .dst_clk, .dst_rst, .dst_pulse);
+
+  int errors = 0;
+  bit done = 1'b0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %s %t: %s", NAME, $realtime, message);
+  endtask
+
+  // pulse counts on both sides
+  int      sent = 0;
+  int      seen = 0;
+  int      excess = 0;
+  bit      checking = 1'b0;
+  realtime source_edge_time = 0.0;
+  realtime destination_edge_time = 0.0;
+
+  always @(posedge src_clk) begin
+    source_edge_time = $realtime;
+    if (src_pulse && !src_rst) sent++;
+  end
+
+  always @(posedge dst_clk) begin
+    destination_edge_time = $realtime;
+    if (checking) begin
+      if (dst_pulse !== 1'b0 && dst_pulse !== 1'b1) fail("dst_pulse unknown");
+      if (dst_pulse === 1'b1) begin
+        seen++;
+        if (dst_rst) fail("dst_pulse during dst_rst");
+        if (seen - sent > excess) begin
+          excess = seen - sent;
+          fail($sformatf("%0d destination pulses after %0d source pulses", seen, sent));
+        end
+      end
+    end
+  end
