@@ -130,8 +130,8 @@ up to 2 us (250 clk125 cycles), and the full-length rate runs use that setting.
 Above 59.5 us the request FIFO and the buffer are full, the crossbar holds the requests that
 follow, and each port's payload rate falls to about 979.4 x 59.5 / L Mb/s for unaligned traffic
 (66.9 / L for aligned). Nothing is lost and no error is raised. For example, at 59.4 us (7,425
-clk125 cycles), at the bound itself, a port carries within about 1% of line rate, and at 119 us
-about 490 Mb/s. The bound leaves out the time a request keeps its place after its latency has
+clk125 cycles), at the bound itself, a port in LFSR order can fall up to about 7% short of line
+rate, and at 119 us it carries about 490 Mb/s. The bound leaves out the time a request keeps its place after its latency has
 passed, while its completions are released and sent. Neither figure is measured by a run of this
 repository. The timers are not involved unless L approaches TIMEOUT_US.
 

@@ -310,5 +310,5 @@ Each entry is open. Figures name the run that produced them.
     eight refreshes postponed) follows JEDEC's DDR rule, since the SDR rule bounds only the
     64 ms period. Test inputs run from the receive side of the USB chip model, whose receive FIFO
     is 4 KB, so the queued-command test leaves 274 bytes in the chip where a real FT232H holds
-    fewer. The rate within about 1% of line rate at a bridge latency of 7,425 cycles is
-    estimated in Latency bounds, not measured here.
+    fewer. The rates that Latency bounds gives for bridge latencies of 7,425 and 14,875 cycles
+    are not measured by a run of this repository.
