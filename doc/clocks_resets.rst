@@ -106,8 +106,8 @@ and ``rdma_core`` takes it as a status bit through a ``prim_sync`` of its own, w
 CLOCK_STATUS[0] reads. The status bit has no clock at its source, so it is bounded as a pin.
 
 ``prim_pulse_sync`` is not used in rdma_top. Its toggle would count as a level crossing, and the
-joint reset of the toggle and the source reset that the destination side notes as reset
-crossings.
+joint reset, which clears the toggle and its destination copies, as a reset crossing on both
+sides.
 
 Bounds
 ~~~~~~

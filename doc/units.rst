@@ -77,12 +77,11 @@ Module                              Ports and behaviour
 ``prim_pulse_sync``                 ``src_clk, src_rst, src_pulse, dst_clk, dst_rst, dst_pulse``.
                                     Toggle, one destination pulse per source pulse, source pulses
                                     at least three destination cycles apart. Both resets are
-                                    asserted together at power-on, which clears the toggle. A
-                                    reset of one side alone leaves it as it is, so a pulse in
-                                    flight can be lost but none is added, and every pulse sent
-                                    after the reset ends arrives. After a reset of both sides
-                                    together, a pulse sent in the destination's first cycle after
-                                    its reset can be lost.
+                                    asserted together at power-on. A reset of both sides clears
+                                    the toggle and its destination copies together. A reset of
+                                    one side alone leaves them as they are, so a pulse in flight
+                                    can be lost but none is added. Every pulse sent after the
+                                    resets end arrives.
 ``prim_reset_sync``                 ``clk, rst_in, rst_out``. Asynchronous assert, release after two
                                     ``clk`` edges.
 ``prim_clock_gate``                 ``clk, enable, test_enable, clk_enable``. FPGA: ``clk_enable``

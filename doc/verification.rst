@@ -207,11 +207,35 @@ destination pulse, and a pulse that starts after the reset must arrive exactly o
 send pulses three destination cycles apart. ``tb_prim_pulse_sync_spacing`` runs 200 MHz into
 12.5 MHz and back, with 60 pulses at random gaps of 3 to 11 destination cycles, pulses two source
 cycles apart and in consecutive source cycles, and one-sided resets between pulses, and checks
-every register of the primitive for unknown values after each reset under Icarus. The SDRAM
-controller keeps refreshing through a bridge reset of 150 us and of 1 ms in mid-access and takes a
-command in the first cycle after it (unit-host: ``tb_sdram_ctrl``). The host port's reaction to both
-resets is unit-hostport: test_usb_reset and test_core_reset, and the engine's is unit-engine:
-test_reset_mid_traffic and test_reset_first_cycle. A stopped and restarted RX clock is
+every register of the primitive for unknown values after each reset under Icarus.
+
+``tb_prim_pulse_sync_joint`` resets both sides of ``prim_pulse_sync`` together, as at power-on,
+and sends a pulse in the first source cycle after the release. Its lanes run 200 MHz into
+12.5 MHz, the reverse, and clock periods of 5 to 80 ns drawn from the seed, each with 36 joint
+resets after zero to three pulses and a new dst_clk phase every time. The destination reset ends
+just after a dst_clk edge. The source reset ends at the same time or just after the next src_clk
+edge, or it ends first and the destination follows at its next edge. Ten quiet destination cycles
+and three pulses at the closest spacing follow, and one-sided resets with the same first-cycle
+pulse run in between as a control. Each source pulse must give exactly one destination pulse
+within five destination cycles of the source edge that samples it, and no reset may add one.
+
+Each round of that bench then ends with a staggered pair of resets. One side goes into reset first
+and is released just after an edge of its own clock. In an overlapping pair the other side's reset
+is asserted before that release, somewhere in the last dst_clk or src_clk cycle or 5 ps before the
+release, after the last edge. We drive the 5 ps case on purpose. With the source late, a clear there
+comes after the destination copies have sampled the old toggle, so a primitive that clears only the
+toggle gives an extra pulse in the third dst_clk cycle after the release. The late side is held in
+reset for one to four cycles of each clock and released just after an edge of its own clock, and the
+first-cycle pulse, quiet cycles and close pulses follow as above. A back-to-back pair asserts the
+source reset 5 ps to one dst_clk cycle after the destination release, so the two resets never
+overlap and must leave the state alone. Each lane runs 28 overlapping pairs (15 with the source
+late, 13 with the destination late) and 8 back-to-back pairs. Sixteen of the overlapping and four
+of the back-to-back pairs come after an odd pulse count since the last clear, when the toggle is set.
+
+The SDRAM controller keeps refreshing through a bridge reset of 150 us and of 1 ms in mid-access and
+takes a command in the first cycle after it (unit-host: ``tb_sdram_ctrl``). The host port's reaction
+to both resets is unit-hostport: test_usb_reset and test_core_reset, and the engine's is
+unit-engine: test_reset_mid_traffic and test_reset_first_cycle. A stopped and restarted RX clock is
 test_rx_clock_stop_start, and drifting clocks (+-100 ppm on every rxc) run in every test. The button
 resetting every domain and the clock monitor are unit-top: ``tb_clock_monitor``.
 

@@ -12,6 +12,16 @@ PRIM_FIFO_CONFIGS := plain:8:1:4:100000: small:8:1:12:100000:+define+PRIM_SYNC_J
 # Unit interfaces, Primitive wrappers
 PULSE_SPACING := DESTINATION_SPACING=3 SOURCE_SPACING=0
 
+# one pulse bench built plain, with synchronizer jitter and for Icarus: run name, top, parameters
+define pulse_bench
+verilator $(PRIM_TB_FLAGS) $(3:%=-G%) --top-module $(2) $(PRIM_FILES) tests/unit/prim/$(2).sv \
+  --Mdir $(PRIM_BUILD)/$(1) -o tb > $(PRIM_BUILD)/$(1).build.log 2>&1
+verilator $(PRIM_TB_FLAGS) $(3:%=-G%) +define+PRIM_SYNC_JITTER --top-module $(2) $(PRIM_FILES) \
+  tests/unit/prim/$(2).sv --Mdir $(PRIM_BUILD)/$(1)_jitter -o tb > $(PRIM_BUILD)/$(1)_jitter.build.log 2>&1
+iverilog -g2012 -Itests/unit/prim $(3:%=-P$(2).%) -o $(PRIM_BUILD)/$(1)_icarus.vvp $(PRIM_FILES) \
+  tests/unit/prim/$(2).sv
+endef
+
 .PHONY: lint-prim unit-prim
 lint-prim:
 	@mkdir -p $(PRIM_BUILD)
@@ -34,23 +44,13 @@ unit-prim: lint-prim
 	  tests/unit/prim/tb_prim_basic.sv
 	vvp -n $(PRIM_BUILD)/basic_icarus.vvp > $(PRIM_BUILD)/basic_icarus.log 2>&1; \
 	  grep -q '^PASS' $(PRIM_BUILD)/basic_icarus.log
-	verilator $(PRIM_TB_FLAGS) $(PULSE_SPACING:%=-G%) --top-module tb_prim_pulse_sync $(PRIM_FILES) \
-	  tests/unit/prim/tb_prim_pulse_sync.sv --Mdir $(PRIM_BUILD)/pulse -o tb > $(PRIM_BUILD)/pulse.build.log 2>&1
-	verilator $(PRIM_TB_FLAGS) $(PULSE_SPACING:%=-G%) +define+PRIM_SYNC_JITTER --top-module tb_prim_pulse_sync \
-	  $(PRIM_FILES) tests/unit/prim/tb_prim_pulse_sync.sv --Mdir $(PRIM_BUILD)/pulse_jitter -o tb \
-	  > $(PRIM_BUILD)/pulse_jitter.build.log 2>&1
-	iverilog -g2012 -Itests/unit/prim $(PULSE_SPACING:%=-Ptb_prim_pulse_sync.%) -o $(PRIM_BUILD)/pulse_icarus.vvp $(PRIM_FILES) \
-	  tests/unit/prim/tb_prim_pulse_sync.sv
-	verilator $(PRIM_TB_FLAGS) --top-module tb_prim_pulse_sync_spacing $(PRIM_FILES) \
-	  tests/unit/prim/tb_prim_pulse_sync_spacing.sv --Mdir $(PRIM_BUILD)/spacing -o tb \
-	  > $(PRIM_BUILD)/spacing.build.log 2>&1
-	verilator $(PRIM_TB_FLAGS) +define+PRIM_SYNC_JITTER --top-module tb_prim_pulse_sync_spacing $(PRIM_FILES) \
-	  tests/unit/prim/tb_prim_pulse_sync_spacing.sv --Mdir $(PRIM_BUILD)/spacing_jitter -o tb \
-	  > $(PRIM_BUILD)/spacing_jitter.build.log 2>&1
-	iverilog -g2012 -Itests/unit/prim -o $(PRIM_BUILD)/spacing_icarus.vvp $(PRIM_FILES) tests/unit/prim/tb_prim_pulse_sync_spacing.sv
+	$(call pulse_bench,pulse,tb_prim_pulse_sync,$(PULSE_SPACING))
+	$(call pulse_bench,spacing,tb_prim_pulse_sync_spacing)
+	$(call pulse_bench,joint,tb_prim_pulse_sync_joint)
 	@status=0; for run in pulse:1 pulse:2 pulse:3 pulse_jitter:1 pulse_jitter:2 pulse_icarus:1 \
 	    spacing:1 spacing:2 spacing:3 spacing_jitter:1 spacing_jitter:2 spacing_jitter:3 \
-	    spacing_icarus:1 spacing_icarus:2; do \
+	    spacing_icarus:1 spacing_icarus:2 joint:1 joint:2 joint:3 joint_jitter:1 joint_jitter:2 \
+	    joint_jitter:3 joint_icarus:1 joint_icarus:2; do \
 	  IFS=: read name seed <<< "$$run"; log=$(PRIM_BUILD)/$$name.$$seed.log; \
 	  if [ $${name%_icarus} != $$name ]; then vvp -n $(PRIM_BUILD)/$$name.vvp +seed=$$seed > $$log 2>&1; \
 	  else $(PRIM_BUILD)/$$name/tb +seed=$$seed > $$log 2>&1; fi; \

@@ -13,7 +13,9 @@ module prim_sync #(
 
 `ifdef PRIM_SYNC_JITTER
   logic [WIDTH-1:0] previous_d;
-  always_ff @(posedge clk) previous_d <= d;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) previous_d <= '0;
+    else     previous_d <= d;
 `endif
 
   // Kept apart from look-alike synchronizers elsewhere: Yosys would merge two that sample one

@@ -11,10 +11,15 @@
   logic src_pulse = 1'b0;
   logic dst_pulse;
 
-  initial forever #(SOURCE_HALF) src_clk = ~src_clk;
+  // Half periods in force. A lane may change them while both sides are in reset, and a new value
+  // applies from the half cycle that starts at the next edge.
+  real source_half      = SOURCE_HALF;
+  real destination_half = DESTINATION_HALF;
+
+  initial forever #(source_half) src_clk = ~src_clk;
   initial begin
     #(OFFSET);
-    forever #(DESTINATION_HALF) dst_clk = ~dst_clk;
+    forever #(destination_half) dst_clk = ~dst_clk;
   end
 
   prim_pulse_sync dut (.src_clk, .src_rst, .src_pulse, .dst_clk, .dst_rst, .dst_pulse);

@@ -14,8 +14,7 @@ module pulse_spacing_lane #(
   // Every flop of the unit, by name, must be 0 or 1 in a four-state run. The check reduces them
   // with XOR because Icarus gives $isunknown of a concatenation as 1 even when every bit is known.
   task automatic registers_known(input string label);
-    if (^{dut.toggle, dut.pulse_toggle_sync.chain, dut.dst_toggle_seen, dut.dst_rst_delayed,
-          dut.source_reset_seen, dut.joint_hold} === 1'bx)
+    if (^{dut.toggle, dut.pulse_toggle_sync.chain, dut.dst_toggle_seen, dut.dst_rst_delayed} === 1'bx)
       fail({label, ": unknown register"});
   endtask
 
