@@ -82,8 +82,9 @@ five RTL faults (a host port deadlock with more commands queued than the port bu
 left open and unrefreshed through a button press, a sequence error NAK with the reserved syndrome
 bit set, unlisted TRACE_TRIGGER bits, and prim_pulse_sync's pulse after a reset of one side),
 prim_pulse_sync as a toggle again, the bridge's own launch flops for its core reset and settings
-toggle, their tests, and corrections of the documents. Later commits change only documents and the
-flow's check for cocotb. The full-size figures marked "1.3, 4a093b0" come from release run four,
+toggle, their tests, and corrections of the documents. Later commits change documents, the
+flow's check for cocotb, and `prim_pulse_sync`'s joint reset with its test and crossing rule; the
+primitive is not used in `rdma_top`, so the netlist of 4a093b0 stands. The full-size figures marked "1.3, 4a093b0" come from release run four,
 one `make -k -j4 full` in a clean clone of 4a093b0, with the testbench steps run again once cocotb
 was installed and the bitstream and identity check run by hand on the same routed result. The
 committed seed met every clock and every crossing bound, and the bitstream packed, but none of
@@ -128,7 +129,8 @@ releases are named by commit.
 | A button press left an SDRAM row open with CKE low and no refresh for as long as it was held | fixed: the controllers have a reset of their own from the PLL lock and only halt on their bridge's reset, closing the row and refreshing on | `test_reset_button_mid_traffic`, `test_reset_button_hold`, unit-host `tb_sdram_ctrl` |
 | A sequence error NAK with the reserved syndrome bit 7 set was dropped, in the RTL and in the reference model | fixed: the syndrome is compared in bits [6:0] | `test_nak_syndrome_reserved_bit` |
 | TRACE_TRIGGER kept bits [11:10], which name no field | fixed; a test of every RW register found no other | `test_register_fields` |
-| prim_pulse_sync made a destination pulse after a reset of one side alone, and its four-phase mend then lost pulses at three destination cycles (47 of 60 arrived from 200 MHz into 12.5 MHz, run record Pulse synchronizer spacing) | fixed: a toggle again, cleared only while both resets are asserted; a reset of one side alone leaves it, and the destination drops changes for two cycles after its reset (three after a joint one); pulses three destination cycles apart | unit-prim `tb_prim_pulse_sync`, `tb_prim_pulse_sync_spacing` |
+| prim_pulse_sync made a destination pulse after a reset of one side alone, and its four-phase mend then lost pulses at three destination cycles (47 of 60 arrived from 200 MHz into 12.5 MHz, run record Pulse synchronizer spacing) | fixed: a toggle again, cleared only while both resets are asserted; a reset of one side alone leaves it, and the destination drops changes for two cycles after its reset; pulses three destination cycles apart | unit-prim `tb_prim_pulse_sync`, `tb_prim_pulse_sync_spacing` |
+| The toggle then lost a pulse sent in the destination's first cycle after a reset of both sides, because a third cycle was dropped to hide the toggle's clear (37 of 37 such pulses lost from 200 MHz into 12.5 MHz, run record Pulse synchronizer joint reset) | fixed: a reset of both sides clears the toggle and its destination copies together, so the clear never shows as a change and no cycle after it is dropped; every first-cycle pulse arrives | unit-prim `tb_prim_pulse_sync_joint` |
 | The core reset reached channel B's bridge control synchronizer in 8.509 ns against 8.000 ns on the only seed that routed | fixed: each bridge launches the core reset and the settings toggle from flops of its own; every seed that routed met every crossing bound, and the crossing check refuses a level or pointer crossing launched by a register of more than 32 loads | run record Release 1.3, release run four; `make crossing-check-test` |
 | The bridge latency counts from the request FIFO, not from a buffer entry; the SDRAM refresh sentence and eleven rules were missing or wrong in the documents | corrected: latency bound 59.5 us unaligned and 66.9 aligned, shortest local ACK timeout 1,349 us, also in the lab package | `make docs-check`, `make lab-test` |
 
@@ -298,11 +300,12 @@ Each entry is open. Figures name the run that produced them.
     crossbar, no assertion checks a beat's offset against the read's count any more, because the
     crossbar does not keep the count.
 23. Limits and gaps of the mends of release 1.3's candidate. `prim_pulse_sync` clears its toggle
-    only while both resets are asserted, so a design must assert them together at power-on, or
-    the toggle stays unknown in a four-state run. A pulse in flight when one side is reset can be
-    lost, and after a reset of both sides a pulse sent in the destination's first cycle after its
-    reset can be lost. Nothing reports source pulses closer than three destination cycles, which
-    can merge. The primitive is not used in `rdma_top`. The bridge settings still cross from the
+    and the toggle's destination copies only while both resets are asserted, so a design must
+    assert them together at power-on, or they stay unknown in a four-state run. A pulse in flight
+    when one side is reset can be lost. A reset of one side that begins within a gate delay of
+    the other side's release makes a runt joint reset, which may clear some of those registers
+    and not the others and so add or lose one pulse; no test covers it. Nothing reports source
+    pulses closer than three destination cycles, which can merge. The primitive is not used in `rdma_top`. The bridge settings still cross from the
     shared registers of `global_regs`, whose loads lie in both bridges; they are held values, so
     the launch-load rule does not cover them, and only their routed bound does. The top-level
     button test holds the button for 150 us, not for the tens of milliseconds of a hand press;
