@@ -33,8 +33,8 @@ the documents, the pin plan, the timing judge and the build identity step, runs 
 top-level testbench and the planted-bug check, and synthesizes and packs the whole design for
 the LFE5U-85F beside the tests. The steps run as chains side by side, and the run closes with a
 line `ci: N passed, N failed`. From a fresh clone with an empty HOME it passed 13 of 13 steps
-in 608 s on commit 4a093b0 on the 15-core machine, beside a place and route of four seeds (802 s
-on 1cd6779 alone, 811 s on 71bf481, 686 s on c4bc6ea at release 1.2).
+in 407 s on commit d1c420a on the 15-core machine (608 s on 4a093b0 beside a place and route of
+four seeds, 686 s on c4bc6ea at release 1.2).
 
 Full-size results, outside continuous integration, come from one target. Its testbench steps need
 the Python packages of `requirements-test.txt` on PATH, which `.ci/run` installs into
@@ -105,7 +105,7 @@ releases are named by commit.
 | Line rate, 979.4 Mb/s per port and 3.918 Gb/s for four | met (1.3, 4a093b0): 979.75 Mb/s per port aligned and 979.97 unaligned with four QPs per port and in LFSR completion order, 3,919.00 to 3,919.89 Mb/s in all, refresh on, and the same with standard requesters. With loss, over 1,024 responses per port, 2% at random and the first, a middle and the last response of one READ of every QP: 123 responses lost over the four ports in each mode, every READ complete, 93.5 to 94.8% of the lossless rate accepted (3,699.07 Mb/s in all against 3,919.89), in both modes, against an expected 700 Mb/s per port at the least | run record Release 1.3, release run four; `make rate-runs` |
 | Payload rate under marking, line rate less the CNPs' link time | met (1.3, 4a093b0): every READ and ACK marked at the default 50 us, 972.27 Mb/s per port and 3,889.09 Mb/s in all, against 964.0 and 3,856.3 | run record Release 1.3, release run four |
 | SDRAM channel 2.8 Gb/s with refresh | met in the unit test: 3.79 Gb/s (512-byte reads), 3.70 Gb/s (455-byte reads), measured again on 21649e4 with the halting controller | `make unit-host` |
-| Self-checking top-level testbench | met: 159 of 159 tests in the short run (CI on 4a093b0), among them 13 standard-mode, 20 ECN, 14 gap, 21 case-file, 11 host-command and 13 lab package tests, each domain reset alone in mid-traffic and in its first cycle, four button presses of 150 us in traffic and 600 host port commands queued at once | `make tb-short` |
+| Self-checking top-level testbench | met: 159 of 159 tests in the short run (CI on d1c420a), among them 13 standard-mode, 20 ECN, 14 gap, 21 case-file, 11 host-command and 13 lab package tests, each domain reset alone in mid-traffic and in its first cycle, four button presses of 150 us in traffic and 600 host port commands queued at once | `make tb-short` |
 | Unit tests from the rules | met: engine 75 of 75 (18 standard mode, 15 ECN), eight planted faults of the standard mode caught; host port and crossbar unit benches with the sync step, the memory read and the crossbar's read buffer, every lane of which is read back | `make unit`, `make unit-engine-planted` |
 | Line coverage of the RTL by the testbench, 90% | met (1.3, 4a093b0): 97.3% of 1,558 line points, 159 of 159 tests; host_port 92.2%, usb_fifo_if 95.8%, sdram_ctrl 98.0%, host_xbar 97.0%, hm_bridge and global_regs 100% | run record Release 1.3, release run four |
 | Smoke test on the synthesized netlist | met (1.3, 4a093b0): 3 of 3, on a netlist synthesized without the identity ROM's content (168 block RAMs) | run record Release 1.3, release run four |
@@ -119,7 +119,7 @@ releases are named by commit.
 | Every clock closed at full size, hold too, on the committed seed and one of three others | not met (1.3, 4a093b0): the committed seed 11 met every clock (clk125 128.30 MHz, core_clk 58.31, receive clocks 136.74 and up, usb_clkout 142.37, hold clean), but no other seed did: seed 12 reached clk125 119.77 MHz, seed 13 124.77 MHz, and seed 1 was stopped by the 90-minute limit with routing diverging (known issue 1) | run record Release 1.3, release run four |
 | Bitstream packs | met (1.3, 4a093b0): seed 11 packed to 1,620,453 bytes with the build identity patched in, and the full-size identity check passed; make stopped before these steps because pnr-seeds failed, so they were run by hand on the same routed result. Not loaded into a device | run record Release 1.3, release run four |
 | About 48,400 LUTs | not met as an estimate: 57,273 TRELLIS_COMB cells (68% of 83,640), 28,518 flip-flops and 169 block RAMs (1.3, 4a093b0) | run record Release 1.3, release run four |
-| Continuous integration under 20 minutes | met: 13 of 13 steps in 608 s from a fresh clone with an empty HOME (4a093b0), beside release run four's place and route | `.ci/run` |
+| Continuous integration under 20 minutes | met: 13 of 13 steps in 407 s from a fresh clone with an empty HOME (d1c420a) | `.ci/run` |
 
 ### Findings on the release 1.3 candidate
 
