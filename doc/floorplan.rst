@@ -24,7 +24,7 @@ Only the engines' block RAMs are held in place. Each engine's 31 block RAMs go i
 four RAM rows, the one nearest its port's pins, through the ``--pre-place`` script
 ``fpga/floorplan.py``; the logic cells are free and follow their RAMs. Everything else is left to
 nextpnr's placer, and the placement picture of each recorded run in ``runs/`` shows how close it
-comes to the arrangement above. Two attempts at regions for logic failed in the placers, as
+comes to the arrangement above. Three attempts at regions for logic failed in the placers, as
 described below.
 
 =======  ========  ===============================================================
@@ -54,11 +54,11 @@ most of one row, and the four engines together take 124 of the 208.
 Region attempts
 ---------------
 
-Both attempts held logic cells (TRELLIS_COMB, TRELLIS_FF and the LUT RAM write cells) through a
+Every attempt held logic cells (TRELLIS_COMB, TRELLIS_FF and the LUT RAM write cells) through a
 ``--pre-place`` script and left the block RAMs free.
 
 =================================  =========================  ============  ==================
-Attempt                            Region per engine          Room          Result
+Attempt                            Region                     Room          Result
 =================================  =========================  ============  ==================
 Port core (parser, engine,         columns 2 to 75, one band  1.5 times     static placer left
 packetizer), fourth run netlist    around each RAM row        the cells     at 24 % overlap
@@ -66,14 +66,20 @@ Engine only, sixth run netlist     columns 2 to 70-100, rows  2.1 to 2.6    stat
                                    2-33, 34-57, 58-75, 76-93  times LUTs    not legalize, heap
                                                                             placer refused
                                                                             engine 3's region
+Bridge A only, release 1.3         columns 100 to 124, rows   about 3       static placer
+netlist                            42 to 72                   times the     stopped in strict
+                                                              slices        legalization after
+                                                                            28 minutes
 =================================  =========================  ============  ==================
 
 In the second attempt the regions held 8,733 to 9,880 logic cells each, in 14,256 to 17,664 LUT
 sites. The static placer reached 11.1 % overlap and then stayed in its strict legalization
 for more than 20 minutes, and the heap placer stopped with "Unable to find legal placement" for
-a cell of engine 3. We did not find out why either placer failed. Routing was
-instead brought within reach by cutting the engines' demand (run records Fifth and Sixth full
-place and route).
+a cell of engine 3. The third attempt held bridge A's 4,172 logic cells and ended with the same
+error from the static placer (run record Bridge A region attempt). The static placer's analytic
+step ignores regions, and its legalizer then finds no free site in the region near where a cell
+was solved. Routing was instead brought within reach by cutting the engines' demand (run records
+Fifth and Sixth full place and route).
 
 The I/O registers constrain the placer more than the floorplan does. Each SDRAM pin's register
 is packed into its own I/O cell, and the IDDRX1F and ODDRX1F cells of the RGMII ports sit in

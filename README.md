@@ -171,10 +171,11 @@ Each entry is open. Figures name the run that produced them.
    placements ended at 434,226 to 446,562. Seed 11 met every clock, hold and crossing bound, seed
    12 reached clk125 119.77 MHz and seed 13 124.77 MHz, and seed 1 was stopped by the 90-minute
    limit with routing diverging. The failing paths of seeds 12 and 13 lie inside bridge A, and
-   most of their delay is routing across the die, between rows 41 and 85. A placement fix is the
-   next attempt, since no logic path is at fault: a region that keeps each bridge together, or
-   one that holds the crossbar's completion registers and the read buffer together. Neither was
-   tried. Timing-driven rip-up in router2 can keep a seed that cannot meet timing routing
+   most of their delay is routing across the die, between rows 41 and 85. A region holding
+   bridge A's logic in columns 100 to 124, rows 42 to 72, was tried on seed 13 and the static
+   placer could not legalize it (run record Bridge A region attempt), as with the earlier region
+   attempts. Not tried: a few bridge registers held at fixed sites, or a pipeline stage in the
+   bridge's allocation path. Timing-driven rip-up in router2 can keep a seed that cannot meet timing routing
    indefinitely, so every run has a 90-minute limit. No bitstream of this project has been
    loaded into a device.
 2. The design is larger than the estimate: 57,273 TRELLIS_COMB cells (68% of 83,640), 28,518
