@@ -32,6 +32,21 @@
     $display("ERROR %s %t: %s", NAME, $realtime, message);
   endtask
 
+  // Every flop of the unit, by name, must be 0 or 1 in a four-state run. The check reduces them
+  // with XOR because Icarus gives $isunknown of a concatenation as 1 even when every bit is known.
+  task automatic registers_known(input string label);
+    if (^{dut.toggle, dut.pulse_toggle_sync.chain, dut.dst_toggle_seen, dut.dst_rst_delayed} === 1'bx)
+      fail({label, ": unknown register"});
+  endtask
+
+  // waits for the given number of edges of each clock
+  task automatic both_edges(input int cycles);
+    fork
+      repeat (cycles) @(posedge src_clk);
+      repeat (cycles) @(posedge dst_clk);
+    join
+  endtask
+
   // pulse counts on both sides
   int      sent = 0;
   int      seen = 0;

@@ -85,14 +85,6 @@ module pulse_joint_lane #(
       end
     end
 
-  // Only these register names are kept across versions of the primitive. The check reduces them
-  // with XOR because Icarus gives $isunknown of a concatenation as 1 even when every bit is known.
-  task automatic registers_known();
-    if (^{dut.toggle, dut.pulse_toggle_sync.chain, dut.dst_toggle_seen, dut.dst_rst_delayed}
-        === 1'bx)
-      fail({label, ": unknown register"});
-  endtask
-
   // src_pulse rises off any source edge and falls just after the edge that samples it
   task automatic pulse();
     src_pulse = 1'b1;
@@ -101,10 +93,7 @@ module pulse_joint_lane #(
   endtask
 
   task automatic both_clocks(input int cycles);
-    fork
-      repeat (cycles) @(posedge src_clk);
-      repeat (cycles) @(posedge dst_clk);
-    join
+    both_edges(cycles);
     @(posedge src_clk);
     #(STEP);
   endtask
@@ -147,7 +136,7 @@ module pulse_joint_lane #(
     repeat (10) @(posedge dst_clk);
     @(posedge src_clk);
     #(STEP);
-    registers_known();
+    registers_known(label);
 
     spacing = int'($ceil(3.0 * destination_period() / source_period() - 0.001));
     for (int n = 0; n < 3; n++) begin
@@ -238,10 +227,7 @@ module pulse_joint_lane #(
     #(0.04 + 0.1 * $urandom_range(0, int'(destination_period() / 0.1) - 1));
     if (late_source) dst_rst = 1'b1;
     else             src_rst = 1'b1;
-    fork
-      repeat (4) @(posedge src_clk);
-      repeat (4) @(posedge dst_clk);
-    join
+    both_edges(4);
 
     // Lead from a window before the early release. AFTER_EDGE falls between the early side's
     // last edge and its release, where a clear misses the edge that the release follows.
@@ -287,10 +273,7 @@ module pulse_joint_lane #(
     join
 
     hold = $urandom_range(1, 4);
-    fork
-      repeat (hold) @(posedge src_clk);
-      repeat (hold) @(posedge dst_clk);
-    join
+    both_edges(hold);
     if (late_source) begin
       @(posedge src_clk);
       #(STEP) src_rst = 1'b0;
@@ -313,10 +296,7 @@ module pulse_joint_lane #(
     end
 
     // power-on reset of both sides
-    fork
-      repeat (4) @(posedge src_clk);
-      repeat (4) @(posedge dst_clk);
-    join
+    both_edges(4);
     checking = 1'b1;
     resets[JOINT]++;
     release_resets(JOINT, TOGETHER);

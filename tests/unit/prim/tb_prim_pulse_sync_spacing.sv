@@ -11,13 +11,6 @@ module pulse_spacing_lane #(
 
   `include "pulse_lane_common.svh"
 
-  // Every flop of the unit, by name, must be 0 or 1 in a four-state run. The check reduces them
-  // with XOR because Icarus gives $isunknown of a concatenation as 1 even when every bit is known.
-  task automatic registers_known(input string label);
-    if (^{dut.toggle, dut.pulse_toggle_sync.chain, dut.dst_toggle_seen, dut.dst_rst_delayed} === 1'bx)
-      fail({label, ": unknown register"});
-  endtask
-
   // Sends count pulses, each gap in source cycles drawn from shortest to longest, or every fifth
   // gap the shortest. It starts and ends just after a source edge.
   task automatic send(input int count, input int shortest, input int longest, input bit fifth);
